@@ -1,0 +1,350 @@
+BONHAM-MPD interface specification
+==================================
+
+This is what you see at the ports and registers of ``bonham_mpd``. The
+function behind them is in the BONHAM-MPD specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     -
+     - core clock, 150 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - core reset, active low
+   * - ``ingress_tdata``
+     - in
+     - 64
+     - south
+     - ``core_clk``
+     - two samples; sample 0 in bits 31:0 (I in 15:0, Q in 31:16), sample 1
+       in bits 63:32
+   * - ``ingress_tvalid``
+     - in
+     - 1
+     - south
+     - ``core_clk``
+     - AXI4-Stream valid
+   * - ``ingress_tready``
+     - out
+     - 1
+     - south
+     - ``core_clk``
+     - AXI4-Stream ready
+   * - ``chain_in_tdata``
+     - in
+     - 64
+     - west
+     - ``core_clk``
+     - chain beat from the west sibling
+   * - ``chain_in_tvalid``, ``chain_in_tlast``
+     - in
+     - 1 each
+     - west
+     - ``core_clk``
+     - valid, last beat of a packet
+   * - ``chain_in_tready``
+     - out
+     - 1
+     - west
+     - ``core_clk``
+     - ready, from a register
+   * - ``chain_out_tdata``
+     - out
+     - 64
+     - east
+     - ``core_clk``
+     - chain beat to the east sibling, from a register
+   * - ``chain_out_tvalid``, ``chain_out_tlast``
+     - out
+     - 1 each
+     - east
+     - ``core_clk``
+     - valid, last beat of a packet, from registers
+   * - ``chain_out_tready``
+     - in
+     - 1
+     - east
+     - ``core_clk``
+     - ready
+   * - ``ts_in``
+     - in
+     - 48
+     - west
+     - ``core_clk``
+     - row time, counting up by one each clock
+   * - ``ts_out``
+     - out
+     - 48
+     - east
+     - ``core_clk``
+     - ``ts_in`` delayed by exactly one register, never reset
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     -
+     - fabric clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - async
+     - fabric reset, active low
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs (``ahb_hresp`` high is ERROR)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - north
+     -
+     - scan shift enable; test mode (reset synchronizers bypassed)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - north
+     - both
+     - scan chains; ``scan_out`` is low until the chains are stitched
+
+Each west chain and timestamp pin has its east twin at the same offset from
+the south edge, in the same order, so that abutted instances connect pin to
+pin.
+
+Streams
+-------
+
+Ingress
+~~~~~~~
+
+A beat is accepted in a cycle with ``ingress_tvalid`` and ``ingress_tready``
+high. The source must send at most 8 beats in any 15 clocks;
+``ingress_tready`` then stays high outside a core reset. Four consecutive beats
+make a frame, counted from the first beat after a core reset. There is no
+``tlast``.
+
+Chain
+~~~~~
+
+``chain_in`` and ``chain_out`` are AXI4-Stream with ``tdata``, ``tvalid``,
+``tlast`` and ``tready``. A packet is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Beats
+     - Content
+   * - record
+     - 2
+     - beat 0 and beat 1 below
+   * - record with snapshot
+     - 130
+     - beat 0, beat 1, then 128 beats of samples, two a beat, oldest first,
+       the older in bits 31:0
+   * - abort
+     - 130
+     - ``0x5A00_0000_0000_0000`` in every beat
+
+Record beat 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - marker, ``0xA5``
+   * - 55:52
+     - ``INSTANCE`` at the time the record was queued
+   * - 51:49
+     - channel, 0 to 7
+   * - 48
+     - snapshot flag
+   * - 47:0
+     - timestamp of the timing mark
+
+Record beat 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - CFO, signed, in 2**-16 of a turn of the lag-16 autocorrelation
+   * - 47:32
+     - metric, ``|C|**2 / P**2`` in 1/256, saturated at 65535
+   * - 31:16
+     - peak ``|X|``, bits 21:6 of the peak cross-correlation magnitude
+   * - 15:0
+     - timing mark index in the snapshot, signed
+
+A receiver discards a packet whose first beat lacks the record marker, whose
+length is neither 2 nor 130, or whose length does not match the snapshot flag.
+The abort packet follows every core reset and closes a west packet stalled
+for 256 clocks.
+
+Capacity
+~~~~~~~~
+
+A snapshot packet holds the chain for about 258 clocks. With every instance
+of a row loaded, the arbiters give each of the six instances one packet in
+six on the east link.
+
+Registers
+---------
+
+Accesses are 32-bit (``ahb_hsize`` = 2) at word-aligned addresses. Any other
+size, or a misaligned address, ends with a two-cycle ERROR response and has
+no effect. Unused addresses read as zero and ignore writes. Unused bits read
+as zero. All registers are in the core domain and return to their reset
+values on a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D50_4401
+     - 31:0 identification
+   * - 0x004
+     - ``INSTANCE``
+     - RW
+     - 0
+     - 3:0 position in the row from the west end
+   * - 0x008
+     - ``ENABLE``
+     - RW
+     - 0xFF
+     - 7:0 detection enable, one bit a channel
+   * - 0x00C
+     - ``SNAPSHOT_ENABLE``
+     - RW
+     - 0xFF
+     - 7:0 snapshot enable, one bit a channel
+   * - 0x010
+     - ``POST_TRIGGER``
+     - RW
+     - 64
+     - 7:0 samples kept after the firing sample (at least 4 are kept)
+   * - 0x014
+     - ``HOLDOFF``
+     - RW
+     - 64
+     - 7:0 samples from firing to re-arm without snapshot
+   * - 0x018
+     - ``QUEUE_STATUS``
+     - RO
+     - 0
+     - 7:0 records in the queue
+   * - 0x040 + 4c
+     - ``THRESHOLD[c]``
+     - RW
+     - 0x80
+     - 7:0 plateau threshold ``T`` in 1/256
+   * - 0x060 + 4c
+     - ``PLATEAU_LEN[c]``
+     - RW
+     - 32
+     - 7:0 plateau length in samples (0 acts as 1)
+   * - 0x080 + 4c
+     - ``POWER_MIN[c]``
+     - RW
+     - 16
+     - 15:0 power floor: the test passes only if ``P >> 8`` is at least this
+       (0 acts as 1)
+   * - 0x0A0 + 4c
+     - ``EVENT_COUNT[c]``
+     - RO
+     - 0
+     - 15:0 events fired, wrapping
+   * - 0x0C0 + 4c
+     - ``DROP_COUNT[c]``
+     - RO
+     - 0
+     - 15:0 records dropped because the queue was full, wrapping
+   * - 0x100 + 4i
+     - ``COEFF[i]``
+     - RW
+     - 0
+     - 15:0 prototype coefficient ``h[i]``, signed, i = 0 to 63
+
+Here ``c`` is the channel, 0 to 7. Every access travels over the bridge,
+``ID`` included.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AHB access while the core is in reset, or overlapping a core reset
+     - ERROR response. A write that overlaps a reset may or may not have
+       taken effect; software repeats it.
+   * - AHB access in the first cycle after the core reset ends
+     - Completes normally once the fabric side has seen the reset end
+       through its synchronizer (about three ``hclk`` cycles); before that it
+       ends with ERROR.
+   * - AHB address phase while the fabric side is still in reset (up to the
+       cycle in which its synchronized reset ends)
+     - Two-cycle ERROR response from the front end, no effect.
+   * - AHB access in the first cycle after that
+     - Completes normally.
+   * - Fabric reset during an access in flight
+     - The core side completes the access (a write takes effect) and returns
+       its handshake to idle; the fabric side never completes it.
+   * - Configuration write to a channel that is firing in the same visit
+     - The visit uses the old or the new value; the order is free. Values
+       latched at firing (snapshot enable, post-trigger, holdoff) belong to
+       that event.
+   * - Configuration write while a channel is frozen
+     - Affects only later events. The frozen channel still sends its
+       snapshot and is released.
+   * - ``COEFF`` write during traffic
+     - Frames in the filter at the time of the write may mix old and new
+       coefficients.
+   * - Queue write and queue read in one cycle
+     - The write goes first; the read follows one clock later.
+   * - Records from both lanes in one cycle
+     - Lane 0's record is queued first.
+   * - West packet and local packet ready together
+     - Decided at a packet boundary by the weighted arbiter; packets never
+       interleave.
+   * - Queue full when a record arrives
+     - The record is dropped and counted; a snapshot record releases its
+       channel.

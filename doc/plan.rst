@@ -1,0 +1,689 @@
+BONHAM-MPD specification
+========================
+
+BONHAM-MPD detects Wi-Fi legacy preambles in the eight 20 MHz channels of one
+160 MHz span. It splits the complex input stream into eight channels, runs a
+Schmidl-Cox plateau detector and a short training field (STF) cross-correlator
+on every channel, and reports each detection as a record, optionally followed
+by a snapshot of the channel's last 256 samples. Six instances sit in a row on
+the capture chip and pass their records east along a shared AXI4-Stream chain.
+
+The macro is one flat level, ``bonham_mpd``, built in IHP SG13G2. The core
+clock ``core_clk`` runs at 150 MHz (6.667 ns) and the fabric clock ``hclk`` at
+50 MHz, asynchronous to it. Ports, registers and the record format are in the
+interface specification (BONHAM-MPD interface specification). This document
+gives the function bit for bit, the pipeline, the clocking and the floorplan.
+The Python reference model in ``model/`` follows it exactly.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ingress``
+     - beat register, half-channel rotation, frame assembly (4 beats make a
+       frame of 8 samples), frame timestamp
+   * - ``pfb``
+     - 8-branch polyphase filter, 64-tap real prototype, 16-bit coefficients,
+       the two branches that a beat feeds, 32 real multipliers
+   * - ``fft8``
+     - 8-point transform, rounded half-up to 16 bits with saturation
+   * - ``frame_pacer``
+     - two-frame buffer that releases at most one frame every 7 clocks
+   * - ``history`` (x8)
+     - one 256x32 SRAM per channel, write pointer, access slots, freeze,
+       snapshot read
+   * - ``corr_lane`` (x2)
+     - four channels each, context switched every clock: autocorrelation,
+       power, plateau test, STF cross-correlation, peak, CFO, metric
+   * - ``event_merge``
+     - record queue (two SRAMs as one 256x64 queue), packet builder, chain
+       register slices, weighted arbiter, abort timer
+   * - ``ts_hop``
+     - the timestamp register of the hop
+   * - ``ahb_slave``, ``reg_bridge``, ``cfg_bus``
+     - AHB-Lite slave on ``hclk``, four-phase bridge to ``core_clk``,
+       pipelined configuration bus
+   * - wrappers
+     - ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+
+Samples are complex, 16-bit I and Q in two's complement. A sample is held as a
+32-bit word with I in bits 15:0 and Q in bits 31:16. All rounding in the
+datapath is half-up: a value ``v`` rounded by ``s`` bits is
+``(v + 2**(s-1)) >> s`` with an arithmetic shift. Saturation to ``w`` bits
+clamps to the range ``-2**(w-1)`` to ``2**(w-1)-1``.
+
+Rates
+~~~~~
+
+The ingress takes at most 8 beats in any 15 clocks, 16 samples, which is
+160 Msps at 150 MHz. The polyphase filter computes the two branches that a beat
+feeds, so it keeps pace with the input. Two frames can complete 4 clocks
+apart, so ``frame_pacer`` spaces released frames by 7 clocks or more. Over 15
+clocks there are at most two frames, so the pacer never holds more than one
+waiting frame at the rated input. Each channel gets at most one sample every
+7 clocks, two every 15 on average, which is 20 Msps.
+
+``ingress_tready`` is low while the core is in reset, and low whenever one
+more beat could overflow the pacer. At 8 beats in any 15 clocks it stays high.
+
+Channelizer
+-----------
+
+Rotation
+~~~~~~~~
+
+Input samples are numbered ``n = 0, 1, 2, ...`` from the first sample accepted
+after a core reset (the low half of the first beat is ``n = 0``). Sample ``n``
+is multiplied by ``w(m) = exp(-j*pi*m/8)`` with ``m = n mod 16``. The factors
+are held as ``wr = floor(16384*cos(-pi*m/8) + 0.5)`` and
+``wi = floor(16384*sin(-pi*m/8) + 0.5)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - wr
+     - wi
+     - m
+     - wr
+     - wi
+   * - 0
+     - 16384
+     - 0
+     - 8
+     - -16384
+     - 0
+   * - 1
+     - 15137
+     - -6270
+     - 9
+     - -15137
+     - 6270
+   * - 2
+     - 11585
+     - -11585
+     - 10
+     - -11585
+     - 11585
+   * - 3
+     - 6270
+     - -15137
+     - 11
+     - -6270
+     - 15137
+   * - 4
+     - 0
+     - -16384
+     - 12
+     - 0
+     - 16384
+   * - 5
+     - -6270
+     - -15137
+     - 13
+     - 6270
+     - 15137
+   * - 6
+     - -11585
+     - -11585
+     - 14
+     - 11585
+     - 11585
+   * - 7
+     - -15137
+     - -6270
+     - 15
+     - 15137
+     - 6270
+
+For an input ``a + jb`` the rotated sample is
+``xr = sat16(round14(a*wr - b*wi))`` and ``xi = sat16(round14(a*wi + b*wr))``,
+where ``round14`` is the half-up rounding by 14 bits above. The rotation moves
+the spectrum down by 10 MHz, half a channel, which together with the
+transform below puts every Wi-Fi channel centre on a bin (odd stacking).
+
+Frames
+~~~~~~
+
+Four consecutive beats after a core reset make a frame, so frame ``f`` holds
+rotated samples ``x[8f]`` to ``x[8f+7]``. The frame timestamp is the value of
+``ts_in`` in the clock cycle in which the frame's first beat is accepted,
+plus ``INSTANCE``, modulo 2**48. ``ts_in`` must count up by one every
+``core_clk`` cycle; the macro may carry delayed copies of it internally and
+adds the delay back.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+The prototype ``h[0..63]`` is a real filter of 64 taps, with 16-bit signed
+coefficients written through the ``COEFF`` registers. Branch ``p`` (0 to 7)
+of frame ``f`` is
+
+``S_p = sum over r = 0..7 of h[8r + p] * x[8(f - r) + 7 - p]``
+
+computed separately for I and Q, where samples before ``n = 0`` are zero.
+Each branch output is ``u_p = sat18(round12(S_p))``, 18 bits for I and for Q.
+Sample ``q`` of a frame (``q = 7 - p``) feeds branch ``p``, so a beat feeds
+exactly two branches.
+
+For a lowpass prototype whose 64 coefficients sum to 32768 (unit gain in
+Q15), a constant input of amplitude ``A`` gives branch outputs of about ``A``
+and transform outputs of about ``A``.
+
+Transform
+~~~~~~~~~
+
+The transform output ``b`` (0 to 7) is
+``X_b = sum over p of u_p * exp(+j*2*pi*b*p/8)``. The eight factors are
+``1``, ``j``, ``-1``, ``-j`` and ``(+-1 +- j)/sqrt(2)``. The exact value used
+is
+
+``T_b = 32768 * A_b + 23170 * B_b``
+
+where ``A_b`` collects the terms whose factor is one of ``1, j, -1, -j`` and
+``B_b`` the terms whose factor is ``(+-1 +- j)/sqrt(2)``, taken with the
+factor ``(+-1 +- j)`` so that ``B_b`` is an exact integer. Then
+``X_b = sat16(round18(T_b))`` for I and for Q. Any structure that forms
+``T_b`` exactly (a radix-2 transform that multiplies by 23170 and carries
+all bits, for example) gives the same result.
+
+Channel ``k`` (0 to 7) is transform output ``b = (k + 4) mod 8``. Channel
+``k`` is centred at ``(k - 3.5) x 20`` MHz relative to the centre of the
+input span, from -70 MHz (channel 0) to +70 MHz (channel 7).
+
+Frame pacer
+~~~~~~~~~~~
+
+Transformed frames enter a buffer of two frames. A frame is released when
+the buffer holds one and at least 7 clocks have passed since the previous
+release. A released frame carries its timestamp and one sample for each
+channel.
+
+History
+-------
+
+Each channel owns one 256x32 single-port SRAM used as a circular buffer. The
+channel's write pointer ``wp`` starts at 0 after a core reset, and each sample
+is written at ``wp``, after which ``wp`` advances by one. The SRAM contents
+are not reset.
+
+For each released frame, each channel that is not frozen spends one 7-clock
+slot on its SRAM: a write of the new sample ``r(n)``, then reads of ``r(n)``,
+``r(n-16)``, ``r(n-48)`` and ``r(n-64)``, two accesses spare. The slots of the
+four channels of a lane start one clock apart, so that the lane receives one
+channel's four samples per clock. Every sample that the lane uses comes from
+its SRAM's read port.
+
+Freeze
+~~~~~~
+
+When a channel fires with its snapshot latched on, its lane computes the
+pointer ``stop`` of the last sample to keep (see Events). The history writes
+up to and including the sample at ``stop`` and then freezes: it takes no
+writes and no lag reads, the channel's lane skips it, and the channel's
+samples are discarded. A frozen SRAM belongs to the snapshot reader, which
+reads the 256 words from ``stop + 1`` to ``stop`` (modulo 256), oldest first,
+one word a clock. The freeze ends when ``event_merge`` releases the channel,
+after the snapshot has been sent or the record has been dropped.
+
+Correlator lanes
+----------------
+
+Lane 0 serves channels 0 to 3 and lane 1 channels 4 to 7. A lane runs one
+channel a clock in a fixed order. Each channel has a context of about 700
+bits, held in one of four clock-gated banks. Its next sample can arrive 7
+clocks after the current one, so the loop from the context read through the
+4:1 context multiplexer to the write-back takes at most 7 cycles. The
+products of the lag samples do not depend on the context and are computed
+ahead of the loop.
+
+Context
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``C``
+     - 2 x 39, signed
+     - lag-16 autocorrelation, I and Q
+   * - ``P``
+     - 37, unsigned
+     - power of the lagged window
+   * - ``k``
+     - 9
+     - new samples since the last clear, saturating at 256
+   * - window
+     - 16 x 32
+     - the last 16 samples, for the cross-correlation
+   * - plateau
+     - 8
+     - plateau count
+   * - peak
+     - 22 + 48 + 8
+     - largest ``|X|`` since the plateau began, its timestamp and pointer
+   * - state
+     - about 12
+     - armed, fired, latched snapshot enable, since-fire count, holdoff
+
+Visit of a channel
+~~~~~~~~~~~~~~~~~~
+
+A visit processes sample ``r(n) = a + jb`` with lag samples ``r(n-16)``,
+``r(n-48)``, ``r(n-64)``, the frame timestamp ``t`` and the sample's pointer
+``wp``. The steps below are in this order and are exact.
+
+1. If the channel has a pending clear (see Events), set ``C = 0``, ``P = 0``,
+   ``k = 0``, the window to zeros, plateau to 0, peak to 0, and the state to
+   armed with no event pending.
+2. Set ``k = min(k + 1, 256)``.
+3. If ``k >= 17``, add ``r(n) * conj(r(n-16))`` to ``C`` and
+   ``|r(n-16)|**2`` to ``P``. If ``k >= 65``, subtract
+   ``r(n-48) * conj(r(n-64))`` from ``C`` and ``|r(n-64)|**2`` from ``P``.
+   So ``C`` sums ``r(i) * conj(r(i-16))`` over the last 48 samples and ``P``
+   sums ``|r(i)|**2`` over samples ``n-63`` to ``n-16``, and no sum ever
+   removes a term it did not add or uses an SRAM word written before the
+   clear.
+4. Shift ``r(n)`` into the window, so that ``w[0..15] = r(n-15) .. r(n)``.
+5. Form the cross-correlation with the sign-quantized STF
+   ``X = sum over i of w[i] * conj(s_i)``, with ``s_i = sr_i + j*si_i`` from
+   the table below. ``|X| = |Xr| + |Xi|`` (22 bits).
+6. Normalize and test (below), giving ``pass``.
+7. ``cond = pass and k >= 65 and ENABLE[c]``.
+8. If the channel has fired and is waiting for its holdoff, count the visit
+   (``since = since + 1``, saturating at 511) and re-arm it once
+   ``since >= HOLDOFF`` as latched.
+9. Plateau and peak: if ``cond``, ``plateau = min(plateau + 1, L)``, and if
+   the old plateau was 0 or ``|X| > peak``, set the peak to ``|X|`` with this
+   visit's ``t`` and ``wp``. If not ``cond``, ``plateau = 0``.
+   ``L = max(PLATEAU_LEN[c], 1)``.
+10. Fire when ``cond``, the old plateau was ``L - 1``, the channel is armed,
+    and its previous record has left the lane.
+
+Sign-quantized STF
+~~~~~~~~~~~~~~~~~~
+
+The legacy short training field is defined in IEEE Std 802.11-2020,
+section 17.3.3 (PHY preamble), as 12 non-zero subcarriers of
+``sqrt(13/6) * (+-1 +- j)`` at subcarriers -24 to 24 in steps of 4; its time
+form has a period of 16 samples at 20 Msps. ``s_i`` is the sign of the real
+and imaginary parts of sample ``i`` of one period, a zero counting as
+positive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - sr
+     - \+
+     - \-
+     - \-
+     - \+
+     - \+
+     - \+
+     - \-
+     - \-
+     - \+
+     - \+
+     - \-
+     - \-
+     - \+
+     - \-
+     - \-
+     - \+
+   * - si
+     - \+
+     - \+
+     - \-
+     - \-
+     - \+
+     - \-
+     - \-
+     - \+
+     - \+
+     - \-
+     - \-
+     - \+
+     - \+
+     - \+
+     - \-
+     - \-
+
+Plateau test
+~~~~~~~~~~~~
+
+The test ``|C|**2 >= T * P**2`` is made on operands normalized together. Let
+``s = max(0, bitlength(P) - 18)``. Then
+
+- ``Pr = round_s(P)``, at most 19 bits unsigned;
+- ``Cr = sat20(round_s(C))`` for I and Q, 20 bits signed;
+- ``pass = (256 * (Cr_i**2 + Cr_q**2) >= T * Pr**2) and ((P >> 8) >= max(POWER_MIN[c], 1))``,
+
+where ``round_s`` is the half-up rounding by ``s`` bits (no change for
+``s = 0``) and ``T`` is ``THRESHOLD[c]``, a fraction in 1/256. Saturating
+``Cr`` never changes the outcome, because a saturated ``Cr`` already exceeds
+``Pr``. The power floor keeps a silent or near-silent channel from passing
+with ``0 >= 0``.
+
+Events
+~~~~~~
+
+At firing the channel latches ``SNAPSHOT_ENABLE[c]``, ``POST_TRIGGER`` and
+``HOLDOFF``, so later register writes affect only later events, and counts
+the event in ``EVENT_COUNT[c]``. The record holds the peak's timestamp
+(the timing mark), and from the firing visit ``Cr``, ``Pr`` and ``|X|``-peak.
+
+- Snapshot latched off: the channel is not armed until ``since >= HOLDOFF``;
+  ``C``, ``P`` and the window keep running.
+- Snapshot latched on: the lane computes the number of samples to keep after
+  the firing sample, ``a = max(POST_TRIGGER, 4, 256 - k)``, and
+  ``stop = wp + a`` (modulo 256), where ``wp`` and ``k`` are the firing
+  visit's. The history freezes after writing the sample at ``stop``, so the
+  snapshot holds 256 consecutive samples, all written after the last clear.
+  The minimum of 4 covers the lane's pipeline: the firing decision reaches
+  the history while the next one or two samples are being written.
+  The channel stays unarmed until it is released.
+
+The timing mark's index in the snapshot is ``255 - a - d``, where ``d`` is the
+number of samples from the mark to the firing sample (0 when the firing
+sample is the peak). The index is a signed 16-bit number and is negative when
+the mark lies before the snapshot. Records without a snapshot carry
+``255 - d``.
+
+After firing, each lane computes the CFO and the metric from the captured
+``Cr`` and ``Pr`` with one iterative unit, serving its channels in turn, and
+hands the record to ``event_merge``. Until then the channel is not armed.
+
+When ``event_merge`` releases a channel (its snapshot has been sent, or its
+snapshot record was dropped because the queue was full), the channel gets a
+pending clear, which its next visit applies. Detection then starts again at
+the 65th new sample, which is the re-arm after 64 new samples.
+
+CFO
+~~~
+
+The CFO is the angle of ``C`` at the firing visit, in units of 2**-16 of a
+turn, computed from ``Cr`` by this CORDIC, all integers:
+
+1. ``x = Cr_i``, ``y = Cr_q``, ``z = 0``. If ``x < 0``: ``x = -x``,
+   ``y = -y``, ``z = 2**19``.
+2. For ``i = 0 .. 15``: if ``y >= 0``, ``x, y, z = x + (y >> i), y - (x >> i),
+   z + A_i``; else ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``, with
+   arithmetic shifts of the old ``x`` and ``y``.
+3. ``CFO = ((z + 8) >> 4) mod 2**16``, as a signed 16-bit field.
+
+``A_i = floor(atan(2**-i) / (2*pi) * 2**20 + 0.5)``: 131072, 77376, 40884,
+20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5. ``x`` and
+``y`` need 23 bits signed. The carrier offset in hertz is
+``CFO * 20e6 / (16 * 65536)``.
+
+Metric
+~~~~~~
+
+The metric is ``min(65535, floor(256 * (Cr_i**2 + Cr_q**2) / Pr**2))``, the
+plateau ratio ``|C|**2 / P**2`` in 1/256, computed by an iterative divider.
+``Pr`` is at least 1 whenever the channel fires, because of the power floor.
+
+Records and the chain
+---------------------
+
+A record is two 64-bit beats, because a 48-bit timestamp and a 16-bit CFO
+already fill one. This departs from the 64-bit record of the requirements.
+The layout is in the interface specification. With the snapshot flag set,
+128 beats follow, two samples a beat, oldest first, the older sample in bits
+31:0. ``chain_out_tlast`` marks the last beat of every packet.
+
+Queue
+~~~~~
+
+Two 256x32 SRAMs at one address form a 256x64 queue of 128 records. A record
+is written as two consecutive words. If fewer than two words are free, the
+record is dropped and counted in ``DROP_COUNT[c]``; a dropped snapshot record
+releases its channel. A write and a read of the queue never share a cycle:
+the write goes first and the read waits one clock.
+
+Packets
+~~~~~~~
+
+A local packet is ready when the queue is not empty and the record at its head
+has no snapshot, or has one and its channel is frozen. A snapshot is read at
+one sample a clock from a single-port SRAM, so a snapshot packet of 130 beats
+holds the chain for about 258 clocks. Eight snapshots of one instance take
+about 2,100 clocks (14 us) to leave, and a channel is blind from its freeze to
+its release.
+
+Arbiter
+~~~~~~~
+
+A packet from the west and a local packet are arbitrated by packet and never
+interleave. The arbiter counts the west packets granted since the last local
+packet. At a packet boundary the local packet is granted if it is ready and
+either no west packet is waiting or the count has reached ``INSTANCE``;
+otherwise a waiting west packet is granted. So under load each instance gets
+one packet in ``INSTANCE + 1``, which gives every instance of the row an equal
+share of the east link.
+
+Abort
+~~~~~
+
+An abort packet is 130 beats of ``0x5A00_0000_0000_0000`` with ``tlast`` on the
+last. It is longer than any record packet, so appended to a cut packet it
+makes a packet of a length that no record has, and the receiver discards it.
+The macro sends one abort packet:
+
+- after every core reset, before any other packet;
+- when a granted west packet shows no beat for 256 consecutive clocks while
+  ``chain_in_tready`` is high. The abort closes that packet and the grant
+  ends.
+
+A receiver must discard a packet whose first beat has no record marker
+(0xA5) or whose length is neither 2 nor 130 beats, and an abort packet.
+
+Latency
+~~~~~~~
+
+A beat that the macro does not insert passes from ``chain_in`` to
+``chain_out`` through three registers: a slice at the west edge, the arbiter
+register and a slice at the east edge. A beat accepted in cycle ``t`` is
+presented on ``chain_out`` in cycle ``t + 3``. Every slice registers
+``tready``. The timestamp passes through exactly one register from ``ts_in``
+to ``ts_out``. That register and the east slice sit at the east pins, so the
+crossing of the macro falls on the input side. The timestamp register has no
+reset, so one instance's reset does not disturb the timestamps seen
+downstream.
+
+Control
+-------
+
+``ahb_slave`` decodes 32-bit accesses on ``hclk`` and answers any other size,
+or a misaligned address, with a two-cycle ERROR response. ``reg_bridge``
+carries each access to the core domain with a four-phase request and
+acknowledge, and the slave holds ``ahb_hreadyout`` low until the acknowledge
+returns. Each request carries a one-bit tag that the acknowledge echoes, and
+the fabric side ignores an acknowledge with the wrong tag. The fabric side
+raises a request only while the synchronized acknowledge is low.
+
+The core side drives ``cfg_bus``, a registered address, data and strobe bus
+that reaches every unit through one pipeline stage about every millimetre,
+and collects read data over a fixed number of cycles. Each unit keeps its own
+registers: coefficients in ``pfb``; thresholds, plateau lengths, power floors,
+enables and event counters in the lanes; instance number, post-trigger count,
+holdoff and drop counters in ``event_merge``.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+Each unit receives ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:2]`` and
+``cfg_wdata[31:0]`` from registers of ``cfg_bus``. A write takes effect at the
+clock edge that ends the cycle in which the unit sees ``cfg_valid`` and
+``cfg_write``. On a read strobe a unit that owns the address drives the
+register's value on its registered ``cfg_rdata[31:0]`` in the next cycle;
+every other unit, and every unit in every other cycle, drives zero.
+``cfg_bus`` ORs the units' read data and returns it to the bridge after a
+fixed number of cycles.
+
+Resets
+------
+
+Each reset pin passes through ``reset_sync``, which asserts and releases on
+its clock's edge, so that port handshake registers change only at clock edges.
+While a reset is asserted its clock must run for at least 4 cycles of the
+slower clock (80 ns, 4 ``hclk`` cycles). In ``shift`` and capture,
+``test_mode`` bypasses the synchronizers so the resets follow their pins.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` resets every core register, configuration included, so
+software must load the coefficients and settings again. The SRAM contents are
+kept but never read before being written again. While the core is in reset,
+``ingress_tready`` and ``chain_in_tready`` are low, ``chain_out_tvalid`` is
+low, and every AHB access ends with ERROR. An AHB access that overlaps a core
+reset ends with ERROR, and whether a write took effect is not defined, so
+software repeats it. The rotation phase, frame assembly and sample numbering
+restart with the first beat after the reset. The first packet after a core
+reset is an abort packet. ``ts_out`` keeps following ``ts_in``.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``hresetn`` resets the AHB slave and the fabric side of the bridge. The core
+keeps its configuration and counters and goes on detecting. A bridge access
+in flight completes on the core side, and the core side returns its
+handshake to idle when it sees the fabric reset through its synchronizer. For
+about two ``hclk`` cycles after ``hresetn`` rises the slave's logic is still in
+reset. An address phase in those cycles, or in the cycle in which the
+synchronized reset ends, is answered with a two-cycle ERROR response by a
+small front end and has no effect; an access in the first cycle after that
+completes normally.
+
+Clocks, scan and clock gating
+-----------------------------
+
+``core_clk`` enters at the middle of the south edge. Its tree runs north
+through the central channels of the SRAM bands, with an insertion delay of at
+most 3.0 ns and a skew of at most 0.6 ns at every corner over all core
+registers and SRAM clock pins. Each SRAM's ``A_CLK`` lies within 0.1 ns of its
+capture registers, or ahead of them by at most 0.3 ns. ``hclk`` enters at the
+north edge and clocks only the AHB slave and the fabric side of the bridge.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``: each lane's four context banks, the coefficient
+bank, the polyphase delay lines and the counters. Every register is a scan
+register. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
+placement after the first global placement. No chain mixes clock domains, and
+no chain ends on a synchronizer's first stage. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 by case analysis; in ``func`` both are 0.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Read access at the slow corner is 5.13 to 5.43 ns after the clock, about
+5.7 ns with the 5% derate. That leaves about 0.76 ns of the 6.467 ns that the
+period less setup uncertainty allows, and about 0.45 ns after the capture
+register's setup. So every ``A_DOUT`` bit goes straight into a register
+placed at its pin, with no logic between. The SRAM inputs need up to 0.9 ns
+of hold at the slow corner, so each input is budgeted one or two delay cells,
+about 1,000 cells with the port registers. ``A_DLY`` is tied high and the BIST
+pins are tied inactive.
+
+Sizing
+------
+
+``CHANNELS`` takes 4 or 8. At 4 there is one lane, four history SRAMs, a
+4-point transform with 16 taps a branch, the rotation ``exp(-j*pi*n/4)``, and
+the ingress accepts at most one beat every two clocks. The polyphase filter
+then computes one branch a beat over two clocks with the same 32 multipliers.
+
+Unit boundaries
+---------------
+
+The top level ``bonham_mpd`` joins the units with the signals below. All run on
+``core_clk`` with the synchronized core reset ``rst_n`` (active low), except
+the fabric side of the bridge. ``N`` is ``CHANNELS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``ts_local[47:0]``
+     - ``ts_hop``
+     - ``ingress``
+     - ``ts_in`` delayed by one clock (the ``ts_out`` register)
+   * - ``instance_id[3:0]``
+     - ``event_merge``
+     - ``ingress``
+     - the ``INSTANCE`` register
+   * - ``frame_valid``, ``frame_ts[47:0]``, ``frame_data[32N-1:0]``
+     - ``frame_pacer``
+     - ``history``
+     - one released frame, a one-cycle pulse at least 7 cycles apart;
+       channel ``k`` in bits ``32k+31:32k``
+   * - ``post_trigger[7:0]``, ``holdoff[7:0]``
+     - ``event_merge``
+     - ``corr_lane``
+     - the ``POST_TRIGGER`` and ``HOLDOFF`` registers
+   * - ``rec_valid``, ``rec_ready``, ``rec_beat0[63:0]``, ``rec_beat1[63:0]``
+     - ``corr_lane``
+     - ``event_merge``
+     - one record a lane, valid and ready; bits 55:52 of beat 0 are zero and
+       ``event_merge`` inserts ``INSTANCE``. ``rec_ready`` answers within a few
+       clocks, whether the record is queued or dropped
+   * - ``frozen[N-1:0]``
+     - ``history``
+     - ``event_merge``
+     - the channel's history is frozen and holds its snapshot
+   * - ``snap_start``, ``snap_channel[2:0]``
+     - ``event_merge``
+     - ``history``
+     - one-cycle request to stream the frozen channel's 256 words
+   * - ``snap_valid``, ``snap_ready``, ``snap_data[31:0]``
+     - ``history``
+     - ``event_merge``
+     - the snapshot words, oldest first, valid and ready
+   * - ``release[N-1:0]``
+     - ``event_merge``
+     - ``history``, ``corr_lane``
+     - one-cycle pulse: the snapshot has been sent or the snapshot record was
+       dropped; the history unfreezes and the lane clears the channel
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:2]``, ``cfg_wdata[31:0]``
+     - ``cfg_bus``
+     - every unit with registers
+     - the configuration strobe
+   * - ``cfg_rdata[31:0]``
+     - every unit with registers
+     - ``cfg_bus``
+     - registered read data, zero unless answering a read in the cycle after
+       its strobe
+   * - ``scan_en``
+     - port
+     - every ``clock_gate``
+     - test enable of the clock gates
+
+A register that two units share (``ENABLE`` and ``SNAPSHOT_ENABLE``, one
+nibble a lane) is answered by each for its own bits.

@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert and release on the clock edge, so that handshakes at the ports
+  // change only at edges. The pin itself is sampled like any asynchronous
+  // input rather than clearing the chain directly.
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
+  end
+
+  // Bypass the chain in test mode, so the pin controls the reset
+  assign rst_n = test_mode ? async_rst_n : stage2;
+
+endmodule
