@@ -1,0 +1,85 @@
+# Whole-macro reference model
+
+from dataclasses import dataclass, field
+
+from channelizer import channelize
+from detector import ChannelModel, ChannelSettings
+from ingress import frame_timestamps, rotate, unpack_beats
+from records import abort_packet, event_packet
+
+CHANNELS = 8
+
+
+@dataclass
+class Configuration:
+    instance: int = 0
+    enable: int = 0xFF
+    snapshot_enable: int = 0xFF
+    post_trigger: int = 64
+    holdoff: int = 64
+    threshold: list = field(default_factory=lambda: [0x80] * CHANNELS)
+    plateau_length: list = field(default_factory=lambda: [32] * CHANNELS)
+    power_min: list = field(default_factory=lambda: [16] * CHANNELS)
+    coefficients: list = field(default_factory=lambda: [0] * 64)
+
+    def channel_settings(self, channel):
+        return ChannelSettings(enable=bool((self.enable >> channel) & 1),
+                               snapshot_enable=bool((self.snapshot_enable >> channel) & 1),
+                               threshold=self.threshold[channel],
+                               plateau_length=self.plateau_length[channel],
+                               power_min=self.power_min[channel],
+                               post_trigger=self.post_trigger,
+                               holdoff=self.holdoff)
+
+    def register_writes(self):
+        """Register writes (address, data) that load this configuration."""
+        writes = [(0x004, self.instance), (0x008, self.enable), (0x00C, self.snapshot_enable),
+                  (0x010, self.post_trigger), (0x014, self.holdoff)]
+        for channel in range(CHANNELS):
+            writes.append((0x040 + 4 * channel, self.threshold[channel]))
+            writes.append((0x060 + 4 * channel, self.plateau_length[channel]))
+            writes.append((0x080 + 4 * channel, self.power_min[channel]))
+        for index, coefficient in enumerate(self.coefficients):
+            writes.append((0x100 + 4 * index, coefficient & 0xFFFF))
+        return writes
+
+
+def channel_samples(configuration, beats, ts_base):
+    """Run the channelizer: channel samples [frame, channel] for I and Q, and frame timestamps."""
+    real, imag = unpack_beats(beats)
+    rotated_real, rotated_imag = rotate(real, imag)
+    channel_real, channel_imag = channelize(rotated_real, rotated_imag, configuration.coefficients)
+    return channel_real, channel_imag, frame_timestamps(beats, ts_base, configuration.instance)
+
+
+def run_channel(channel, settings, samples, timestamps, release_after):
+    """Run one channel's history and detector over all frames.
+
+    release_after(event_number) gives R, the number of frames that the channel
+    discards after its freeze before the release.
+    """
+    model = ChannelModel(channel, settings)
+    release_frame = None
+    for frame, sample in enumerate(samples):
+        if model.frozen and frame == release_frame:
+            model.release()
+            release_frame = None
+        model.take(sample, timestamps[frame], frame)
+        if model.frozen and release_frame is None:
+            event = model.events[-1]
+            release_frame = event.freeze_frame + release_after(len(model.events) - 1) + 1
+    return model.events
+
+
+def run(configuration, beats, ts_base, release_after=lambda channel, event: 40):
+    """Run the whole model. Returns the events in firing order and the chain packets."""
+    channel_real, channel_imag, timestamps = channel_samples(configuration, beats, ts_base)
+    events = []
+    for channel in range(CHANNELS):
+        samples = list(zip(channel_real[:, channel].tolist(), channel_imag[:, channel].tolist()))
+        settings = configuration.channel_settings(channel)
+        events += run_channel(channel, settings, samples, timestamps,
+                              lambda event, channel=channel: release_after(channel, event))
+    events.sort(key=lambda event: (event.frame, event.channel))
+    packets = [abort_packet()] + [event_packet(event, configuration.instance) for event in events]
+    return events, packets
