@@ -1,0 +1,169 @@
+BONHAM-MPD design review
+========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below gives the failing case, its
+severity, the fix taken into the specification, and the test or run that
+covers it. Findings DR-16 to DR-19 come from a second reading of the plan,
+and DR-20 from writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Running sums restarted from zero subtract products that were never
+       added, so after a loud packet and a clear the power goes negative and
+       the channel fires on noise or never again; after reset the
+       subtractions read unwritten SRAM words.
+     - high
+     - A fill count enables the added terms from the 17th new sample and the
+       subtracted terms from the 65th; detection starts at the 65th.
+     - Bench run ``silent`` (case ``two_packets``: loud then quiet, one
+       event only); four-state simulation after reset.
+   * - DR-2
+     - An even-stacked 8-point transform centres its bins between the Wi-Fi
+       channels, so one packet fires two channels.
+     - high
+     - Odd stacking: the ingress rotates sample ``n`` by
+       ``exp(-j*pi*n/8)``; channel ``k`` is centred at ``(k - 3.5) x 20`` MHz.
+     - Bench run ``centres``; model self-check.
+   * - DR-3
+     - An upstream reset in mid-packet leaves every arbiter to the east
+       waiting for ``tlast``; the marker byte alone cannot find packets.
+     - high
+     - A west packet with no beat for 256 clocks is closed by an abort
+       packet; the receiver discards packets whose length or markers do not
+       fit.
+     - Bench run ``passthrough`` (stalled west source).
+   * - DR-4
+     - After a reset of one domain the bridge's late acknowledge completes
+       the next access, which is then never performed.
+     - high
+     - A one-bit tag echoed by the acknowledge; each side sees the other's
+       reset through a synchronizer and returns to idle; an access that
+       overlaps a core reset ends with ERROR.
+     - Bench runs ``core_reset`` and ``fabric_reset``.
+   * - DR-5
+     - An asynchronously asserted reset moves ``chain_in_tready`` in
+       mid-cycle, and the west sibling duplicates or drops a beat.
+     - medium
+     - ``reset_sync`` asserts and releases on the clock edge; the clock runs
+       for at least 4 cycles of the slower clock during a reset.
+     - Bench assertions on every port handshake around each reset;
+       sign-off crossings check.
+   * - DR-6
+     - Clearing a frozen channel's snapshot enable leaves it frozen for ever
+       if the builder reads the live enable.
+     - medium
+     - Snapshot enable, post-trigger count and holdoff are latched at
+       firing; the freeze ends only on release.
+     - Bench run ``config``.
+   * - DR-7
+     - A snapshot packet holds the chain for about 258 clocks, and no
+       capacity was stated.
+     - medium
+     - The capacity and blind time are stated in the specification; no
+       snapshot buffer, which would cost about 4,000 registers.
+     - Bench run ``workload`` prints the packet length and blind time.
+   * - DR-8
+     - Round robin at every hop gives the west end of the row 1/32 of the
+       east link.
+     - medium
+     - The arbiter grants up to ``INSTANCE`` west packets for each local
+       packet.
+     - Bench run ``passthrough`` (5 to 1 ratio at ``INSTANCE`` = 5).
+   * - DR-9
+     - A record cannot be placed against its snapshot, and the timestamps of
+       instances differ by their hop count.
+     - medium
+     - Beat 1 carries the mark's index in the snapshot; each instance adds
+       ``INSTANCE`` to its local time.
+     - Bench runs compare records with the model, index and timestamp
+       included.
+   * - DR-10
+     - A 48-bit timestamp and a 16-bit CFO fill 64 bits, leaving no room for
+       channel and metric.
+     - medium
+     - None within 64 bits: the record is two beats, stated in the
+       specification and the interface specification.
+     - Documented.
+   * - DR-11
+     - The SRAM read margin (0.45 ns after setup) is smaller than the skew
+       the clock plan allowed.
+     - medium
+     - Each ``A_CLK`` within 0.1 ns of its capture registers, or ahead by at
+       most 0.3 ns; capture registers at the pins.
+     - SRAM read paths after clock tree synthesis; the skew script.
+   * - DR-12
+     - Hold padding at the SRAM inputs and port registers was not budgeted.
+     - medium
+     - One or two delay cells per SRAM input and port input bit, about 1,000
+       cells, counted in the size and channel area.
+     - Hold at slow and fast corners in sign-off.
+   * - DR-13
+     - At 4 channels the filter needs as many products a clock, and the
+       bands' through traffic was undercounted.
+     - medium
+     - One branch a beat over two clocks at 4 channels; about 440 signals
+       against about 1,100 tracks in a band.
+     - Trial synthesis at both values; global routing congestion.
+   * - DR-14
+     - The planning total did not add up.
+     - low
+     - Corrected; replaced by the measured count.
+     - First synthesis count.
+   * - DR-15
+     - With the timestamp register at the west pins, ``ts_out`` closes with
+       0.05 to 0.2 ns of slack.
+     - low
+     - The timestamp register and the east chain slice sit at the east pins.
+     - Placed timing of the ``ts_in`` to ``ts_out`` and chain paths; the
+       floorplan check.
+   * - DR-16
+     - A silent channel has ``C = P = 0``, so ``|C|**2 >= T*P**2`` holds for
+       any threshold; it fires after every re-arm, and with snapshots on each
+       false event freezes it and holds the chain.
+     - high
+     - The test also needs ``P >> 8`` of at least ``POWER_MIN`` (0 acts as
+       1); operands are normalized together, so small sums are not rounded
+       to zero.
+     - Bench run ``silent``; model case ``silent``.
+   * - DR-17
+     - A channel re-armed after a snapshot can fire at about sample 96 and
+       freeze at about 160, so 96 of the 256 snapshot words predate the
+       gap, or are unwritten after a reset.
+     - high
+     - The history keeps ``max(POST_TRIGGER, 4, 256 - k)`` samples after
+       the firing sample, so the snapshot holds 256 samples written after
+       the last clear; the mark index follows the actual freeze point.
+     - Model case ``rearm_snapshot``.
+   * - DR-18
+     - A one-beat abort appended to a cut packet can give a valid length
+       (a record cut after beat 0 becomes two beats), and a packet from the
+       west can be joined to a cut local packet after a short reset.
+     - high
+     - The abort packet is 130 beats, longer than any record packet, and is
+       sent first after every core reset.
+     - Bench runs ``core_reset`` and ``passthrough``.
+   * - DR-19
+     - An AHB address phase in the cycles after ``hresetn`` rises, while the
+       synchronized reset still holds the slave, passes with an OKAY
+       response and is lost.
+     - medium
+     - A small front end outside the synchronized reset answers such an
+       address phase with a two-cycle ERROR.
+     - Bench run ``fabric_reset``.
+   * - DR-20
+     - The lane decides to fire about 15 clocks after the firing sample's
+       slot, when the next sample may already be written; with a
+       post-trigger count of 0 the snapshot would lose its oldest word.
+     - medium
+     - At least 4 samples are kept after the firing sample; the lane gives
+       the history the pointer of the last sample to keep.
+     - Model and bench compare every snapshot word.
