@@ -1,0 +1,73 @@
+# Layout settings
+
+# Design
+export DESIGN_NAME = bonham_mpd
+export PLATFORM = ihp-sg13g2
+export SITE = CoreSite
+export SRAM_MASTER = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Views: the kit's cells as the flow's platform and sign-off read them, and the kit's SRAM
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+export CORE_UTILIZATION = 62
+export CORE_UTILIZATION_TOLERANCE = 1
+export CORE_ASPECT_RATIO = 3
+export CORE_MARGIN_X = 4.8
+export CORE_MARGIN_Y = 7.56
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# Macros
+export MACRO_ORIENTATIONS = R0 MX MY R180
+export MACRO_KEEPOUT_X = 10
+export MACRO_KEEPOUT_Y = 7.56
+export MACRO_BACK_GAP = 7.56
+export CENTRAL_CHANNEL = 280
+export PIN_CHANNEL = 40
+
+# Pins
+export PIN_LAYER_SIDES = Metal3
+export PIN_LAYER_EDGES = Metal2
+export PIN_PITCH_SIDES = 0.84
+export PIN_PITCH_EDGES = 1.92
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 16
+export SCAN_DOMAINS = core_clk hclk
+export SCAN_BAND_HEIGHT = 30.24
+export SCAN_SYNC_FIRST_STAGE = *stage1*
+export CLOCK_GATE_MASTER = sg13g2_slgcp_1
+
+# Power grid
+export GRID_RAIL_WIDTH = 0.44
+export GRID_STRAP_LAYER = Metal5
+export GRID_STRAP_WIDTH = 2.2
+export GRID_STRAP_PITCH = 37.8
+export GRID_TOP_LAYER = TopMetal1
+export GRID_TOP_WIDTH = 2.2
+export GRID_TOP_PITCH = 75.6
+
+# Placement
+export PLACE_DENSITY = 0.66
+export PLACE_SEED = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export CTS_MAX_FANOUT = 8
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Floorplan numbers for bonham_mpd."""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+# Planned cells by region, from the unit table of the plan
+PLANNED_CELLS = {
+    "channelizer": 50000,
+    "lane0": 33000,
+    "lane1": 33000,
+    "merge": 5300,
+    "control": 4000,
+}
+STACK = ["channelizer", "band_a", "lane0", "band_b", "lane1", "queue", "merge", "control"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_instances(path, masters):
+    instances = []
+    pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(")
+    for line in open(path):
+        match = pattern.match(line)
+        if match and match.group(1) in masters:
+            instances.append((match.group(1), match.group(2).lstrip("\\")))
+    return instances
+
+
+def region_of(name):
+    head = name.split(".")[0].lower()
+    lane = re.search(r"lane\D*([01])", name.lower())
+    if "history" in head:
+        return "band"
+    if lane:
+        return "lane" + lane.group(1)
+    if re.search(r"pfb|fft|ingress|pacer|coeff", head):
+        return "channelizer"
+    if re.search(r"merge|ts_hop|queue|event", head):
+        return "merge"
+    if re.search(r"ahb|bridge|cfg", head):
+        return "control"
+    return None
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
+def snap_up(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 3)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    sram = settings["SRAM_MASTER"]
+    sram_width, sram_height = sizes[sram]
+    site_width = float(settings["TRACK_PITCH_X"])
+    row_height = sizes.get("sg13g2_inv_1", (0, 3.78))[1]
+    twins = dict(pair.split(":") for pair in settings["SCAN_FLOP_MAP"].split())
+
+    # Measure cell area, flops at their scan twins
+    print("floorplan: reading", args.netlist)
+    instances = read_instances(args.netlist, sizes)
+    cell_area = 0.0
+    region_area = {region: 0.0 for region in PLANNED_CELLS}
+    named_area = 0.0
+    srams = 0
+    for master, name in instances:
+        if master == sram:
+            srams += 1
+            continue
+        width, height = sizes[twins.get(master, master)]
+        cell_area += width * height
+        if "." in name:
+            named_area += width * height
+        region = region_of(name)
+        if region in region_area:
+            region_area[region] += width * height
+    sram_area = srams * sram_width * sram_height
+    print(f"floorplan: {len(instances)} instances, {srams} SRAMs, cell area {cell_area:.0f} um2 with scan flops")
+
+    # Size the core from the utilization
+    utilization = float(settings["CORE_UTILIZATION"]) / 100
+    core_area = (cell_area + sram_area) / utilization
+    keepout_x = float(settings["MACRO_KEEPOUT_X"])
+    keepout_y = float(settings["MACRO_KEEPOUT_Y"])
+    back_gap = float(settings["MACRO_BACK_GAP"])
+    least_width = 2 * sram_width + float(settings["CENTRAL_CHANNEL"])
+    core_width = snap_up(max(math.sqrt(core_area / float(settings["CORE_ASPECT_RATIO"])), least_width), site_width)
+    core_height = snap_up(core_area / core_width, row_height)
+
+    # Share the rows between regions by the area of cells with hierarchical names
+    measured = sum(region_area.values())
+    if measured > 0.5 * named_area:
+        shares = {region: area / measured for region, area in region_area.items()}
+        basis = "measured"
+    else:
+        planned = sum(PLANNED_CELLS.values())
+        shares = {region: count / planned for region, count in PLANNED_CELLS.items()}
+        basis = "planned"
+    band_height = 2 * keepout_y + 2 * sram_height + back_gap
+    queue_height = 2 * keepout_y + sram_height
+    free_height = core_height - 2 * band_height - queue_height
+    if free_height <= 0:
+        sys.exit("floorplan: the SRAM bands do not fit the core height")
+    side_pins = 2 * 64 + 2 * 3 + 2 * 48
+    pin_span = (side_pins / 2) * float(settings["PIN_PITCH_SIDES"])
+    heights = {region: free_height * share for region, share in shares.items()}
+    least = float(settings["PIN_CHANNEL"])
+    for region in ("merge", "control"):
+        heights[region] = max(heights[region], least)
+    heights["merge"] = max(heights["merge"], pin_span + 2 * row_height)
+    excess = sum(heights.values()) - free_height
+    for region in ("channelizer", "lane0", "lane1"):
+        heights[region] -= excess * shares[region] / (shares["channelizer"] + shares["lane0"] + shares["lane1"])
+    heights["band_a"] = heights["band_b"] = band_height
+    heights["queue"] = queue_height
+
+    # Stack the regions from south to north
+    margin_x = float(settings["CORE_MARGIN_X"])
+    margin_y = float(settings["CORE_MARGIN_Y"])
+    bottom = {}
+    y = margin_y
+    for region in STACK:
+        bottom[region] = snap(y, row_height) if region != "channelizer" else margin_y
+        y = bottom[region] + heights[region]
+    regions = {}
+    for index, region in enumerate(STACK):
+        top = bottom[STACK[index + 1]] if index + 1 < len(STACK) else margin_y + core_height
+        regions[region] = [round(bottom[region], 3), round(top, 3)]
+
+    # Place SRAM slots: rows face away from each other in a band, the queue faces the merge logic
+    west_x = margin_x
+    east_x = round(margin_x + core_width - sram_width, 3)
+    slots = []
+    for band in ("band_a", "band_b"):
+        south_y = snap_up(regions[band][0] + keepout_y, row_height)
+        north_y = snap_up(south_y + sram_height + back_gap, row_height)
+        slots += [
+            {"x": west_x, "y": south_y, "orient": "R0", "pins": "south"},
+            {"x": east_x, "y": south_y, "orient": "MY", "pins": "south"},
+            {"x": west_x, "y": north_y, "orient": "MX", "pins": "north"},
+            {"x": east_x, "y": north_y, "orient": "R180", "pins": "north"},
+        ]
+    queue_y = snap_up(regions["queue"][0] + keepout_y, row_height)
+    queue_slots = [
+        {"x": west_x, "y": queue_y, "orient": "MX", "pins": "north"},
+        {"x": east_x, "y": queue_y, "orient": "R180", "pins": "north"},
+    ]
+
+    # Put the chain and timestamp pins in the middle of the merge region
+    die_width = round(core_width + 2 * margin_x, 3)
+    die_height = round(core_height + 2 * margin_y, 3)
+    merge_middle = (regions["merge"][0] + regions["merge"][1]) / 2
+    side_pitch = float(settings["PIN_PITCH_SIDES"])
+    side_first = snap(merge_middle - pin_span / 2, side_pitch) + float(settings["TRACK_PITCH_Y"]) / 2
+
+    plan = {
+        "basis": basis,
+        "cell_area_um2": round(cell_area, 1),
+        "sram_area_um2": round(sram_area, 1),
+        "srams": srams,
+        "utilization_pct": round(100 * (cell_area + sram_area) / (core_width * core_height), 2),
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": [margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3)],
+        "regions": regions,
+        "history_slots": slots,
+        "queue_slots": queue_slots,
+        "side_pin_first_y": round(side_first, 3),
+        "central_channel_um": round(core_width - 2 * sram_width, 3),
+    }
+    with open(args.json, "w") as out:
+        json.dump(plan, out, indent=2)
+
+    # Write the numbers for the layout scripts
+    with open(args.tcl, "w") as out:
+        out.write("# Floorplan numbers\n")
+        out.write(f"set die_area {{{' '.join(str(v) for v in plan['die'])}}}\n")
+        out.write(f"set core_area {{{' '.join(str(v) for v in plan['core'])}}}\n")
+        for region, (low, high) in regions.items():
+            out.write(f"set region({region}) {{{low} {high}}}\n")
+        for index, slot in enumerate(slots):
+            out.write(f"set history_slot({index}) {{{slot['x']} {slot['y']} {slot['orient']}}}\n")
+        out.write(f"set queue_slot(lo) {{{queue_slots[0]['x']} {queue_slots[0]['y']} {queue_slots[0]['orient']}}}\n")
+        out.write(f"set queue_slot(hi) {{{queue_slots[1]['x']} {queue_slots[1]['y']} {queue_slots[1]['orient']}}}\n")
+        out.write(f"set side_pin_first_y {plan['side_pin_first_y']}\n")
+    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width} x {die_height} um, "
+          f"utilization {plan['utilization_pct']}%, central channel {plan['central_channel_um']} um, region shares {basis}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,49 @@
+# Design load
+
+set design $::env(DESIGN_NAME)
+set platform $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set sram $::env(SRAM_MASTER)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+# Read the layout views, or the previous stage's database
+if {[info exists ::env(STAGE_INPUT_DB)]} {
+    puts "load: reading $::env(STAGE_INPUT_DB)"
+    read_db $::env(STAGE_INPUT_DB)
+} else {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $sram_dir/lef/$sram.lef
+}
+
+# Read Liberty at each corner
+set corner_libs(slow) {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+set corner_libs(fast) {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+set corner_libs(typ) {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    lassign $corner_libs($corner) cells macro
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    read_liberty -corner $corner $sram_dir/lib/${sram}_$macro.lib
+}
+
+# Link the netlist at the first stage
+if {![info exists ::env(STAGE_INPUT_DB)]} {
+    puts "load: reading $::env(SYNTH_NETLIST)"
+    read_verilog $::env(SYNTH_NETLIST)
+    link_design $design
+}
+
+# Read the constraints and wire values
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+if {[info exists ::env(STAGE_INPUT_DB)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Run the tools' own settings
+if {[info exists ::env(LAYOUT_SETUP_HOOK)]} {
+    source $::env(LAYOUT_SETUP_HOOK)
+}
