@@ -58,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=all_channels",
+      "+test=centres",
+      "+test=silent",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=queue_full",
+      "+test=backpressure",
+      "+test=passthrough",
+      "+test=config",
+      "+test=west_reset"
     ]
   },
   "spec": "doc/plan.rst",

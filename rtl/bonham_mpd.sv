@@ -1,7 +1,7 @@
 // BONHAM-MPD preamble detector
 
 module bonham_mpd #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 4
 ) (
   // Core clock and reset
   input  logic        core_clk,

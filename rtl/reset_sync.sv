@@ -18,7 +18,14 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // Bypass the chain in test mode, so the pin controls the reset
-  assign rst_n = test_mode ? async_rst_n : stage2;
+  // Bypass the chain in test mode, so the pin controls the reset. A mux
+  // cell keeps synthesis from building the choice of gates that could
+  // glitch when the select and an input change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
