@@ -144,10 +144,12 @@ Ingress
 ~~~~~~~
 
 A beat is accepted in a cycle with ``ingress_tvalid`` and ``ingress_tready``
-high. The source must send at most 8 beats in any 15 clocks;
-``ingress_tready`` then stays high outside a core reset. Four consecutive beats
-make a frame, counted from the first beat after a core reset. There is no
-``tlast``.
+high. At the built size of 4 channels the source sends at most 4 beats in any
+15 clocks (80 Msps), and ``ingress_tready`` is high outside a core reset
+except in the clock after each accepted beat. Two consecutive beats make a
+frame, counted from the first beat after a core reset. There is no ``tlast``.
+At 8 channels the source sends at most 8 beats in any 15 clocks, four beats
+make a frame, and ``ingress_tready`` stays high outside a core reset.
 
 Chain
 ~~~~~
@@ -184,7 +186,7 @@ Record beat 0:
    * - 55:52
      - ``INSTANCE`` at the time the record was queued
    * - 51:49
-     - channel, 0 to 7
+     - channel, 0 to 3 at the built size
    * - 48
      - snapshot flag
    * - 47:0
@@ -218,6 +220,9 @@ A snapshot packet holds the chain for about 258 clocks. With every instance
 of a row loaded, the arbiters give each of the six instances one packet in
 six on the east link.
 
+The macro sustains 8 channel samples every 15 clocks at 4 channels (16 at
+8).
+
 Registers
 ---------
 
@@ -248,13 +253,13 @@ values on a core reset.
    * - 0x008
      - ``ENABLE``
      - RW
-     - 0xFF
-     - 7:0 detection enable, one bit a channel
+     - 0xF
+     - 3:0 detection enable, one bit a channel
    * - 0x00C
      - ``SNAPSHOT_ENABLE``
      - RW
-     - 0xFF
-     - 7:0 snapshot enable, one bit a channel
+     - 0xF
+     - 3:0 snapshot enable, one bit a channel
    * - 0x010
      - ``POST_TRIGGER``
      - RW
@@ -302,8 +307,10 @@ values on a core reset.
      - 0
      - 15:0 prototype coefficient ``h[i]``, signed, i = 0 to 63
 
-Here ``c`` is the channel, 0 to 7. Every access travels over the bridge,
-``ID`` included.
+Here ``c`` is the channel, 0 to 3 at the built size (0 to 7 at 8 channels,
+where ``ENABLE`` and ``SNAPSHOT_ENABLE`` have 8 bits and reset to 0xFF). The
+registers of absent channels read zero. Every access travels over the
+bridge, ``ID`` included.
 
 Where requests meet
 -------------------

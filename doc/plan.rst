@@ -1,12 +1,19 @@
 BONHAM-MPD specification
 ========================
 
-BONHAM-MPD detects Wi-Fi legacy preambles in the eight 20 MHz channels of one
-160 MHz span. It splits the complex input stream into eight channels, runs a
+BONHAM-MPD detects Wi-Fi legacy preambles in the 20 MHz channels of a
+sampled span. It splits the complex input stream into channels, runs a
 Schmidl-Cox plateau detector and a short training field (STF) cross-correlator
 on every channel, and reports each detection as a record, optionally followed
 by a snapshot of the channel's last 256 samples. Six instances sit in a row on
 the capture chip and pass their records east along a shared AXI4-Stream chain.
+
+The number of channels is the parameter ``CHANNELS`` of ``bonham_mpd``, 4 or
+8. Trial synthesis gave 96,718 logic cells at 4 and 150,357 at 8 (see
+Sizing), so the macro is built at 4: four channels of an 80 MHz span at
+80 Msps, one correlator lane, four history SRAMs and the two queue SRAMs.
+Where the two sizes differ, this document gives both, and the built size
+first.
 
 The macro is one flat level, ``bonham_mpd``, built in IHP SG13G2. The core
 clock ``core_clk`` runs at 150 MHz (6.667 ns) and the fabric clock ``hclk`` at
@@ -24,19 +31,20 @@ Data flow
    * - Unit
      - Function
    * - ``ingress``
-     - beat register, half-channel rotation, frame assembly (4 beats make a
-       frame of 8 samples), frame timestamp
+     - beat register, half-channel rotation, frame assembly (a frame holds one
+       sample a channel: 2 beats at 4 channels, 4 at 8), frame timestamp
    * - ``pfb``
-     - 8-branch polyphase filter, 64-tap real prototype, 16-bit coefficients,
-       the two branches that a beat feeds, 32 real multipliers
+     - ``CHANNELS``-branch polyphase filter, 64-tap real prototype, 16-bit
+       coefficients, 32 real multipliers
    * - ``fft8``
-     - 8-point transform, rounded half-up to 16 bits with saturation
+     - ``CHANNELS``-point transform, rounded half-up to 16 bits with
+       saturation
    * - ``frame_pacer``
      - two-frame buffer that releases at most one frame every 7 clocks
-   * - ``history`` (x8)
+   * - ``history`` (one a channel)
      - one 256x32 SRAM per channel, write pointer, access slots, freeze,
        snapshot read
-   * - ``corr_lane`` (x2)
+   * - ``corr_lane`` (one a four channels)
      - four channels each, context switched every clock: autocorrelation,
        power, plateau test, STF cross-correlation, peak, CFO, metric
    * - ``event_merge``
@@ -59,16 +67,23 @@ clamps to the range ``-2**(w-1)`` to ``2**(w-1)-1``.
 Rates
 ~~~~~
 
-The ingress takes at most 8 beats in any 15 clocks, 16 samples, which is
-160 Msps at 150 MHz. The polyphase filter computes the two branches that a beat
-feeds, so it keeps pace with the input. Two frames can complete 4 clocks
-apart, so ``frame_pacer`` spaces released frames by 7 clocks or more. Over 15
-clocks there are at most two frames, so the pacer never holds more than one
-waiting frame at the rated input. Each channel gets at most one sample every
-7 clocks, two every 15 on average, which is 20 Msps.
+Every channel runs at 20 Msps, two samples every 15 clocks on average, and at
+most one every 7 clocks. At 4 channels the ingress takes at most 4 beats in
+any 15 clocks, never two in consecutive clocks, 8 samples, which is 80 Msps at
+150 MHz; the macro then sustains 8 channel samples every 15 clocks. At 8
+channels it takes at most 8 beats in any 15 clocks, 160 Msps, and sustains
+16 channel samples every 15 clocks.
+
+The polyphase filter computes the branches that a beat feeds as it arrives:
+one a clock at 4 channels, two at 8. Two frames can complete 4 clocks apart,
+so ``frame_pacer`` spaces released frames by 7 clocks or more. Over 15 clocks
+there are at most two frames, so the pacer never holds more than one waiting
+frame at the rated input.
 
 ``ingress_tready`` is low while the core is in reset, and low whenever one
-more beat could overflow the pacer. At 8 beats in any 15 clocks it stays high.
+more beat could overflow the pacer. At 8 channels and the rated input it stays
+high. At 4 channels it is also low in the clock after each accepted beat, so
+it stays high in every other clock at the rated input.
 
 Channelizer
 -----------
@@ -78,9 +93,43 @@ Rotation
 
 Input samples are numbered ``n = 0, 1, 2, ...`` from the first sample accepted
 after a core reset (the low half of the first beat is ``n = 0``). Sample ``n``
-is multiplied by ``w(m) = exp(-j*pi*m/8)`` with ``m = n mod 16``. The factors
-are held as ``wr = floor(16384*cos(-pi*m/8) + 0.5)`` and
-``wi = floor(16384*sin(-pi*m/8) + 0.5)``:
+is multiplied by ``w(m) = exp(-j*pi*m/N)`` with ``m = n mod 2N``, where ``N``
+is ``CHANNELS``. The factors are held as
+``wr = floor(16384*cos(-pi*m/N) + 0.5)`` and
+``wi = floor(16384*sin(-pi*m/N) + 0.5)``. At 4 channels they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - wr
+     - 16384
+     - 11585
+     - 0
+     - -11585
+     - -16384
+     - -11585
+     - 0
+     - 11585
+   * - wi
+     - 0
+     - -11585
+     - -16384
+     - -11585
+     - 0
+     - 11585
+     - 16384
+     - 11585
+
+At 8 channels:
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +198,8 @@ transform below puts every Wi-Fi channel centre on a bin (odd stacking).
 Frames
 ~~~~~~
 
-Four consecutive beats after a core reset make a frame, so frame ``f`` holds
-rotated samples ``x[8f]`` to ``x[8f+7]``. The frame timestamp is the value of
+``N/2`` consecutive beats after a core reset make a frame, so frame ``f``
+holds rotated samples ``x[Nf]`` to ``x[Nf+N-1]``. The frame timestamp is the value of
 ``ts_in`` in the clock cycle in which the frame's first beat is accepted,
 plus ``INSTANCE``, modulo 2**48. ``ts_in`` must count up by one every
 ``core_clk`` cycle; the macro may carry delayed copies of it internally and
@@ -160,27 +209,29 @@ Polyphase filter
 ~~~~~~~~~~~~~~~~
 
 The prototype ``h[0..63]`` is a real filter of 64 taps, with 16-bit signed
-coefficients written through the ``COEFF`` registers. Branch ``p`` (0 to 7)
-of frame ``f`` is
+coefficients written through the ``COEFF`` registers. Branch ``p`` (0 to
+``N-1``) of frame ``f`` is
 
-``S_p = sum over r = 0..7 of h[8r + p] * x[8(f - r) + 7 - p]``
+``S_p = sum over r = 0..64/N-1 of h[Nr + p] * x[N(f - r) + N - 1 - p]``
 
-computed separately for I and Q, where samples before ``n = 0`` are zero.
-Each branch output is ``u_p = sat18(round12(S_p))``, 18 bits for I and for Q.
-Sample ``q`` of a frame (``q = 7 - p``) feeds branch ``p``, so a beat feeds
-exactly two branches.
+computed separately for I and Q, where samples before ``n = 0`` are zero, so a
+branch has 16 taps at 4 channels and 8 at 8. Each branch output is
+``u_p = sat18(round12(S_p))``, 18 bits for I and for Q. Sample ``q`` of a
+frame (``q = N - 1 - p``) feeds branch ``p``, so a beat feeds exactly two
+branches.
 
-For a lowpass prototype whose 64 coefficients sum to 32768 (unit gain in
-Q15), a constant input of amplitude ``A`` gives branch outputs of about ``A``
-and transform outputs of about ``A``.
+The prototype is a lowpass filter with its cutoff at half a channel (10 MHz)
+and its 64 coefficients summing to about 32768 (unit gain in Q15). A tone at
+a channel centre then comes out of the transform at about its input
+amplitude.
 
 Transform
 ~~~~~~~~~
 
-The transform output ``b`` (0 to 7) is
-``X_b = sum over p of u_p * exp(+j*2*pi*b*p/8)``. The eight factors are
-``1``, ``j``, ``-1``, ``-j`` and ``(+-1 +- j)/sqrt(2)``. The exact value used
-is
+The transform output ``b`` (0 to ``N-1``) is
+``X_b = sum over p of u_p * exp(+j*2*pi*b*p/N)``. The factors are ``1``,
+``j``, ``-1``, ``-j`` and, at 8 channels, ``(+-1 +- j)/sqrt(2)``. The exact
+value used is
 
 ``T_b = 32768 * A_b + 23170 * B_b``
 
@@ -191,9 +242,10 @@ factor ``(+-1 +- j)`` so that ``B_b`` is an exact integer. Then
 ``T_b`` exactly (a radix-2 transform that multiplies by 23170 and carries
 all bits, for example) gives the same result.
 
-Channel ``k`` (0 to 7) is transform output ``b = (k + 4) mod 8``. Channel
-``k`` is centred at ``(k - 3.5) x 20`` MHz relative to the centre of the
-input span, from -70 MHz (channel 0) to +70 MHz (channel 7).
+At 4 channels ``B_b`` is always zero. Channel ``k`` is transform output
+``b = (k + N/2) mod N`` and is centred at ``(k - (N-1)/2) x 20`` MHz relative
+to the centre of the input span: -30, -10, +10 and +30 MHz at 4 channels, -70
+to +70 MHz at 8.
 
 Frame pacer
 ~~~~~~~~~~~
@@ -228,12 +280,14 @@ writes and no lag reads, the channel's lane skips it, and the channel's
 samples are discarded. A frozen SRAM belongs to the snapshot reader, which
 reads the 256 words from ``stop + 1`` to ``stop`` (modulo 256), oldest first,
 one word a clock. The freeze ends when ``event_merge`` releases the channel,
-after the snapshot has been sent or the record has been dropped.
+after the snapshot has been sent or the record has been dropped. A release
+that comes before the freeze (a dropped record) cancels the pending stop.
 
 Correlator lanes
 ----------------
 
-Lane 0 serves channels 0 to 3 and lane 1 channels 4 to 7. A lane runs one
+Lane 0 serves channels 0 to 3 and, at 8 channels, lane 1 serves channels 4
+to 7. A lane runs one
 channel a clock in a fixed order. Each channel has a context of about 700
 bits, held in one of four clock-gated banks. Its next sample can arrive 7
 clocks after the current one, so the loop from the context read through the
@@ -418,7 +472,7 @@ hands the record to ``event_merge``. Until then the channel is not armed.
 
 When ``event_merge`` releases a channel (its snapshot has been sent, or its
 snapshot record was dropped because the queue was full), the channel gets a
-pending clear, which its next visit applies. Detection then starts again at
+pending clear, which the first visit after the release applies. Detection then starts again at
 the 65th new sample, which is the re-arm after 64 new samples.
 
 CFO
@@ -470,9 +524,9 @@ Packets
 A local packet is ready when the queue is not empty and the record at its head
 has no snapshot, or has one and its channel is frozen. A snapshot is read at
 one sample a clock from a single-port SRAM, so a snapshot packet of 130 beats
-holds the chain for about 258 clocks. Eight snapshots of one instance take
-about 2,100 clocks (14 us) to leave, and a channel is blind from its freeze to
-its release.
+holds the chain for about 258 clocks. The snapshots of all four channels of
+one instance take about 1,050 clocks (7 us) to leave, and a channel is blind
+from its freeze to its release.
 
 Arbiter
 ~~~~~~~
@@ -612,10 +666,28 @@ pins are tied inactive.
 Sizing
 ------
 
-``CHANNELS`` takes 4 or 8. At 4 there is one lane, four history SRAMs, a
-4-point transform with 16 taps a branch, the rotation ``exp(-j*pi*n/4)``, and
-the ingress accepts at most one beat every two clocks. The polyphase filter
-then computes one branch a beat over two clocks with the same 32 multipliers.
+``CHANNELS`` takes 4 or 8, because the transform and the polyphase branches
+are powers of two. At 4 there is one lane, four history SRAMs, a 4-point
+transform with 16 taps a branch, the rotation ``exp(-j*pi*n/4)``, and the
+ingress accepts at most one beat every two clocks. The polyphase filter then
+computes one branch a clock with the same 32 multipliers, since it still
+needs about 17 products a clock.
+
+The RTL elaborates and synthesizes at both values. Trial synthesis at both
+(the run record ``runs/trial_synthesis.rst``) gave:
+
+============================  ==========  ==========
+Cells                         4 channels  8 channels
+============================  ==========  ==========
+Logic cells                   96,718      150,357
+All cells                     99,933      155,389
+Registers                     14,959      23,719
+SRAMs                         6           10
+============================  ==========  ==========
+
+4 channels lie nearer the planned 110,000 cells and are kept. Only 4 is
+tested and laid out. The plan's unit figures, which added up to about
+128,000 cells at 8 channels, are replaced by these counts.
 
 Unit boundaries
 ---------------

@@ -1,0 +1,56 @@
+Runs
+====
+
+One line a run that decided something, newest last. Stage is the last stage
+reached. Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainties, in ns; hold is the worst hold slack before any
+hold repair unless noted. Area is the synthesized cell area, SRAMs included,
+or the placed design area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - CHANNELS
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis
+     - 239faed
+     - 8
+     - synthesis
+     - -1.70 (estimate)
+     -
+     -
+     -
+     -
+     - 2,920,479
+     - ``trial_synthesis.rst``
+   * - trial synthesis
+     - 239faed
+     - 4
+     - synthesis
+     - -1.62 (estimate)
+     -
+     -
+     -
+     -
+     - 1,840,329
+     - ``trial_synthesis.rst``
+   * - first placement
+     - 9ed56ec
+     - 8
+     - legalization
+     - +0.047
+     - 0
+     - -0.490
+     - 30 (trial route)
+     -
+     - 3,349,947
+     - ``first_placement_8ch.rst``
