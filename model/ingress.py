@@ -17,16 +17,25 @@ ROTATION = [
 ]
 
 
-def rotation_from_formula(m):
-    angle = -math.pi * m / 8
+def rotation_step(channels):
+    """Table entries a sample: the rotation exp(-j*pi*n/channels) uses every (16/channels)th entry."""
+    assert channels in (4, 8)
+    return 8 // channels
+
+
+def rotation_from_formula(m, channels):
+    angle = -math.pi * m / channels
     return (math.floor(16384 * math.cos(angle) + 0.5),
             math.floor(16384 * math.sin(angle) + 0.5))
 
 
-def check_rotation_table():
-    for m, factor in enumerate(ROTATION):
-        if rotation_from_formula(m) != factor:
-            raise AssertionError(f"rotation factor {m} is {factor}, formula gives {rotation_from_formula(m)}")
+def check_rotation_table(channels):
+    step = rotation_step(channels)
+    for m in range(2 * channels):
+        factor = ROTATION[step * m]
+        if rotation_from_formula(m, channels) != factor:
+            raise AssertionError(f"rotation factor {m} at {channels} channels is {factor}, "
+                                 f"formula gives {rotation_from_formula(m, channels)}")
 
 
 def unpack_beats(beats):
@@ -39,8 +48,8 @@ def unpack_beats(beats):
     return real, imag
 
 
-def rotate(real, imag):
-    index = np.arange(len(real)) % 16
+def rotate(real, imag, channels):
+    index = (np.arange(len(real)) * rotation_step(channels)) % 16
     table = np.array(ROTATION, dtype=np.int64)
     wr = table[index, 0]
     wi = table[index, 1]
@@ -49,14 +58,18 @@ def rotate(real, imag):
     return rotated_real, rotated_imag
 
 
-def frame_timestamps(beats, ts_base, instance):
+def beats_per_frame(channels):
+    return channels // 2
+
+
+def frame_timestamps(beats, ts_base, instance, channels):
     """Return ts_in at each frame's first beat plus INSTANCE, modulo 2**48."""
-    frames = len(beats) // 4
-    return [(ts_base + beats[4 * f][0] + instance) & TIMESTAMP_MASK for f in range(frames)]
+    per_frame = beats_per_frame(channels)
+    frames = len(beats) // per_frame
+    return [(ts_base + beats[per_frame * f][0] + instance) & TIMESTAMP_MASK for f in range(frames)]
 
 
 def pack_beat(sample0, sample1):
     def word(sample):
         return ((sample[1] & 0xFFFF) << 16) | (sample[0] & 0xFFFF)
     return (word(sample1) << 32) | word(sample0)
-

@@ -7,20 +7,38 @@ from detector import ChannelModel, ChannelSettings
 from ingress import frame_timestamps, rotate, unpack_beats
 from records import abort_packet, event_packet
 
-CHANNELS = 8
+CHANNELS = 4
+CHANNEL_COUNTS = (4, 8)
 
 
 @dataclass
 class Configuration:
+    channels: int = CHANNELS
     instance: int = 0
     enable: int = 0xFF
     snapshot_enable: int = 0xFF
     post_trigger: int = 64
     holdoff: int = 64
-    threshold: list = field(default_factory=lambda: [0x80] * CHANNELS)
-    plateau_length: list = field(default_factory=lambda: [32] * CHANNELS)
-    power_min: list = field(default_factory=lambda: [16] * CHANNELS)
+    threshold: list = None
+    plateau_length: list = None
+    power_min: list = None
     coefficients: list = field(default_factory=lambda: [0] * 64)
+
+    # Fill the per-channel registers with their reset values and drop the
+    # enable bits of missing channels, which read as zero
+    def __post_init__(self):
+        assert self.channels in CHANNEL_COUNTS
+        mask = (1 << self.channels) - 1
+        self.enable &= mask
+        self.snapshot_enable &= mask
+        if self.threshold is None:
+            self.threshold = [0x80] * self.channels
+        if self.plateau_length is None:
+            self.plateau_length = [32] * self.channels
+        if self.power_min is None:
+            self.power_min = [16] * self.channels
+        for values in (self.threshold, self.plateau_length, self.power_min):
+            assert len(values) == self.channels
 
     def channel_settings(self, channel):
         return ChannelSettings(enable=bool((self.enable >> channel) & 1),
@@ -35,7 +53,7 @@ class Configuration:
         """Register writes (address, data) that load this configuration."""
         writes = [(0x004, self.instance), (0x008, self.enable), (0x00C, self.snapshot_enable),
                   (0x010, self.post_trigger), (0x014, self.holdoff)]
-        for channel in range(CHANNELS):
+        for channel in range(self.channels):
             writes.append((0x040 + 4 * channel, self.threshold[channel]))
             writes.append((0x060 + 4 * channel, self.plateau_length[channel]))
             writes.append((0x080 + 4 * channel, self.power_min[channel]))
@@ -46,10 +64,12 @@ class Configuration:
 
 def channel_samples(configuration, beats, ts_base):
     """Run the channelizer: channel samples [frame, channel] for I and Q, and frame timestamps."""
+    channels = configuration.channels
     real, imag = unpack_beats(beats)
-    rotated_real, rotated_imag = rotate(real, imag)
-    channel_real, channel_imag = channelize(rotated_real, rotated_imag, configuration.coefficients)
-    return channel_real, channel_imag, frame_timestamps(beats, ts_base, configuration.instance)
+    rotated_real, rotated_imag = rotate(real, imag, channels)
+    channel_real, channel_imag = channelize(rotated_real, rotated_imag, configuration.coefficients, channels)
+    timestamps = frame_timestamps(beats, ts_base, configuration.instance, channels)
+    return channel_real, channel_imag, timestamps
 
 
 def run_channel(channel, settings, samples, timestamps, release_after):
@@ -75,7 +95,7 @@ def run(configuration, beats, ts_base, release_after=lambda channel, event: 40):
     """Run the whole model. Returns the events in firing order and the chain packets."""
     channel_real, channel_imag, timestamps = channel_samples(configuration, beats, ts_base)
     events = []
-    for channel in range(CHANNELS):
+    for channel in range(configuration.channels):
         samples = list(zip(channel_real[:, channel].tolist(), channel_imag[:, channel].tolist()))
         settings = configuration.channel_settings(channel)
         events += run_channel(channel, settings, samples, timestamps,

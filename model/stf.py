@@ -3,7 +3,7 @@
 import numpy as np
 
 SUBCARRIER_SPACING_HZ = 312.5e3
-SAMPLE_RATE_HZ = 160e6
+CHANNEL_SPACING_HZ = 20e6
 STF_PERIODS = 10
 STF_PERIOD_US = 0.8
 
@@ -23,8 +23,13 @@ SIGN_TABLE = [
 ]
 
 
-def channel_centre_hz(channel):
-    return (channel - 3.5) * 20e6
+def channel_centre_hz(channel, channels):
+    """Centre of channel k, (k - (N - 1)/2) x 20 MHz from the centre of the input span."""
+    return (channel - (channels - 1) / 2) * CHANNEL_SPACING_HZ
+
+
+def input_rate_hz(channels):
+    return CHANNEL_SPACING_HZ * channels
 
 
 def stf_period_20msps():
@@ -52,10 +57,10 @@ def check_sign_table():
             raise AssertionError(f"sign table entry {i} is {typed}, the STF gives {expected}")
 
 
-def stf_waveform(centre_hz, offset_hz=0.0, periods=STF_PERIODS):
-    """STF at 160 Msps around centre_hz, unit mean power."""
-    samples = int(round(periods * STF_PERIOD_US * 1e-6 * SAMPLE_RATE_HZ))
-    t = np.arange(samples) / SAMPLE_RATE_HZ
+def stf_waveform(centre_hz, rate_hz, offset_hz=0.0, periods=STF_PERIODS):
+    """STF at the input rate around centre_hz, unit mean power."""
+    samples = int(round(periods * STF_PERIOD_US * 1e-6 * rate_hz))
+    t = np.arange(samples) / rate_hz
     wave = np.zeros(samples, dtype=complex)
     for subcarrier, value in STF_SUBCARRIERS.items():
         frequency = centre_hz + offset_hz + subcarrier * SUBCARRIER_SPACING_HZ
@@ -63,11 +68,11 @@ def stf_waveform(centre_hz, offset_hz=0.0, periods=STF_PERIODS):
     return wave / np.sqrt(52)
 
 
-def ofdm_standin(centre_hz, offset_hz, symbols, rng):
+def ofdm_standin(centre_hz, rate_hz, offset_hz, symbols, rng):
     """Random QPSK OFDM symbols on subcarriers -26 .. 26, standing in for LTF and data."""
-    symbol_samples = int(round(4e-6 * SAMPLE_RATE_HZ))
+    symbol_samples = int(round(4e-6 * rate_hz))
     prefix_seconds = 0.8e-6
-    t = np.arange(symbol_samples) / SAMPLE_RATE_HZ - prefix_seconds
+    t = np.arange(symbol_samples) / rate_hz - prefix_seconds
     subcarriers = [k for k in range(-26, 27) if k != 0]
     pieces = []
     for _ in range(symbols):
@@ -79,8 +84,9 @@ def ofdm_standin(centre_hz, offset_hz, symbols, rng):
     return np.concatenate(pieces) / np.sqrt(52)
 
 
-def preamble(channel, offset_hz, data_symbols, rng):
+def preamble(channel, channels, offset_hz, data_symbols, rng):
     """STF at the channel centre, then the OFDM stand-in, unit mean power."""
-    centre = channel_centre_hz(channel)
-    return np.concatenate([stf_waveform(centre, offset_hz),
-                           ofdm_standin(centre, offset_hz, data_symbols, rng)])
+    centre = channel_centre_hz(channel, channels)
+    rate = input_rate_hz(channels)
+    return np.concatenate([stf_waveform(centre, rate, offset_hz),
+                           ofdm_standin(centre, rate, offset_hz, data_symbols, rng)])
