@@ -68,7 +68,8 @@
       "+test=backpressure",
       "+test=passthrough",
       "+test=config",
-      "+test=west_reset"
+      "+test=west_reset",
+      "+test=frozen_config"
     ]
   },
   "spec": "doc/plan.rst",

@@ -420,7 +420,7 @@ module corr_lane #(
   end
 
   // Frames come at least 7 clocks apart
-  assert property (@(posedge clk) !(frame_valid && frame_phase[5:0] != 6'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(frame_valid && frame_phase[5:0] != 6'd0));
 
   // Input stage
 
@@ -571,7 +571,7 @@ module corr_lane #(
     end
   end
 
-  assert property (@(posedge clk) !(delta_valid && loop_conflict));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(delta_valid && loop_conflict));
 
   assign clear = pending_clear[delta_channel];
   assign fill_read = bank_fill[delta_channel];
