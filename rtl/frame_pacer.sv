@@ -77,10 +77,6 @@ module frame_pacer #(
 
   // Check the buffer bound
   // The ingress credits leave room for every frame that arrives.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(transform_valid && count == 2'd2 && !release_frame));
-    end
-  end
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(transform_valid && count == 2'd2 && !release_frame));
 
 endmodule
