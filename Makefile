@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bonham_mpd.toml
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all cases check-cases bench early ci signoff
 
@@ -29,7 +30,7 @@ early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/legalize/$(DESIGN_NAME).def --out build/signoff/early
 
 # Everything that continuous integration runs
-ci: check-cases bench placed early
+ci: check-cases bench xsim placed early
 
 # Whole sign-off
 signoff: placed
