@@ -35,6 +35,12 @@ ORDER_WINDOW_FRAMES = 40
 RECORD_GAP_FRAMES = 48
 
 INPUT_LIMIT = 30000
+
+# Channel sample limits, and the clamped samples that the saturation case needs
+SAMPLE_HIGH = 32767
+SAMPLE_LOW = -32768
+SATURATED_SAMPLES = 8
+
 WORKERS = 4
 
 # Channel inputs of the release delay trials, shared with the workers by fork
@@ -387,6 +393,33 @@ def config_case():
                 preambles=preambles, r_max=120, expect=expect_config, control={"enable": 0xF})
 
 
+def expect_saturation(events):
+    if channels_of(events) != [1] or not events[0].snapshot:
+        return f"channels {channels_of(events)} fire, expected one snapshot event on channel 1"
+
+    # Count samples clamped at either end, for I and for Q
+    words = events[0].words
+    clamped = [sum(1 for sample in words if sample[part] == value)
+               for part in (0, 1) for value in (SAMPLE_HIGH, SAMPLE_LOW)]
+    if min(clamped) < SATURATED_SAMPLES:
+        return f"the snapshot holds {clamped} samples at +full and -full scale (I, then Q), " \
+               f"expected at least {SATURATED_SAMPLES} of each"
+    return None
+
+
+def saturation_case():
+    # Four times the prototype still fits 16 bits and gives the channels a
+    # gain of four, so a loud STF drives the transform past full scale both
+    # ways while the branch outputs stay below their own saturation
+    coefficients = [4 * coefficient for coefficient in prototype_coefficients(mpd.CHANNELS)]
+    preambles = [Preamble(1, 60, 8000, 35e3, phase=1, data_symbols=1)]
+    configuration = base_configuration(instance=1, snapshot_enable=0x2, post_trigger=64, holdoff=64,
+                                       coefficients=coefficients)
+    return Case("saturation", "a loud STF on channel 1 through a prototype scaled by 4, transform saturated",
+                seed=18, frames=600, ts_base=0x0000_0C00_0000_0000, configuration=configuration,
+                preambles=preambles, expect=expect_saturation)
+
+
 def place_rearm(case):
     """Move the second preamble to the earliest frame at which results do not depend on R."""
     first_only = replace(case, preambles=case.preambles[:1])
@@ -410,7 +443,7 @@ def place_rearm(case):
 
 
 CASES = [workload_case, all_channels_case, centres_case, silent_case,
-         two_packets_case, rearm_snapshot_case, config_case]
+         two_packets_case, rearm_snapshot_case, config_case, saturation_case]
 
 
 def main():

@@ -264,6 +264,7 @@ module bonham_mpd_tb;
   longint first_accept_cycle = -1;
   longint last_accept_cycle = -1;
   int late_beats = 0;
+  longint ingress_credit_waits = 0;
 
   // Frame timing seen at the ingress
   logic [47:0] frame_ts [MAX_FRAMES];
@@ -488,14 +489,15 @@ module bonham_mpd_tb;
   longint rx_partial_flushed = 0;
 
   always @(posedge core_clk) begin
-    bit in_valid;
-    bit in_ready;
-    bit ci_valid;
-    bit ci_ready;
-    bit ci_last;
-    bit out_valid;
-    bit out_ready;
-    bit out_last;
+    // Sample as four-state values, so that the unknown checks below can fail
+    logic in_valid;
+    logic in_ready;
+    logic ci_valid;
+    logic ci_ready;
+    logic ci_last;
+    logic out_valid;
+    logic out_ready;
+    logic out_last;
     logic [63:0] out_data;
     logic [47:0] ts_sampled;
     longint c;
@@ -534,6 +536,8 @@ module bonham_mpd_tb;
       check(in_ready === (CHANNELS == 4 ? !accepted_before : 1'b1),
             $sformatf("ingress_tready %0d, expected %0d at the rated input", in_ready,
                       CHANNELS == 4 ? !accepted_before : 1'b1));
+    if (in_valid && !in_ready && !accepted_before && in_present >= 0 && core_rst_n && !core_reset_window)
+      ingress_credit_waits++;
     accepted_before = in_valid && in_ready;
 
     // Check control outputs for unknowns
@@ -603,6 +607,8 @@ module bonham_mpd_tb;
 
   chain_packet local_expect[$];
   int match_mode = MATCH_ORDERED;
+  bit hold_local = 0;
+  chain_packet held_local[$];
   int loose_flag [CHANNELS];
   bit loose_channel [CHANNELS];
   bit loose_beat1_valid [CHANNELS];
@@ -808,6 +814,15 @@ module bonham_mpd_tb;
     seen_channel[channel] = 1;
     last_ts_of_channel[channel] = b0[47:0];
 
+    // Hold the packet while its expectation waits for the acceptance times
+    if (hold_local) begin
+      held_local.push_back(p);
+      return;
+    end
+    match_local(p, channel);
+  endfunction
+
+  function automatic void match_local(chain_packet p, int channel);
     case (match_mode)
       MATCH_ORDERED: begin
         if (local_expect.size() == 0) begin
@@ -931,6 +946,11 @@ module bonham_mpd_tb;
   logic [2:0] request_size;
   logic [31:0] response_data;
   int response_status;
+  bit request_pipelined = 0;
+  bit follow_write;
+  logic [11:0] follow_address;
+  logic [31:0] follow_data;
+  int follow_status;
 
   // Single transfer; returns OKAY, ERROR or abandoned by a fabric reset
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -945,13 +965,141 @@ module bonham_mpd_tb;
     status = response_status;
   endtask
 
+  // A refused transfer, then a word access whose address phase sits in the
+  // second ERROR cycle, as AHB-Lite allows. Both responses are returned.
+  task automatic ahb_refused_then(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                  input bit next_write, input logic [11:0] next_address,
+                                  input logic [31:0] next_data, output int first_status,
+                                  output logic [31:0] read_data, output int status);
+    follow_write = next_write;
+    follow_address = next_address;
+    follow_data = next_data;
+    request_write = write;
+    request_address = address;
+    request_data = 32'h0000_0003;
+    request_size = size;
+    request_pipelined = 1;
+    ahb_request = 1;
+    wait (ahb_request == 0);
+    request_pipelined = 0;
+    first_status = response_status;
+    read_data = response_data;
+    status = follow_status;
+  endtask
+
   initial begin
     forever begin
       wait (ahb_request == 1);
-      ahb_agent_transfer(request_write, request_address, request_data, request_size, response_data, response_status);
+      if (request_pipelined)
+        ahb_agent_pipelined(request_write, request_address, request_data, request_size, follow_write,
+                            follow_address, follow_data, response_status, response_data, follow_status);
+      else
+        ahb_agent_transfer(request_write, request_address, request_data, request_size, response_data,
+                           response_status);
       ahb_request = 0;
     end
   end
+
+  task automatic ahb_agent_pipelined(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                     input logic [2:0] size, input bit next_write, input logic [11:0] next_address,
+                                     input logic [31:0] next_data, output int first_status,
+                                     output logic [31:0] read_data, output int status);
+    int waits;
+    bit first_error;
+    first_status = AHB_ABANDONED;
+    status = AHB_ABANDONED;
+    read_data = 32'h0;
+    @(posedge hclk);
+    #(hclk_drive_delay);
+    ahb_busy = 1;
+    ahb_accesses += 2;
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+
+    // Address phase of the refused transfer
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1)
+        break;
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail("AHB address phase never taken");
+        #(hclk_drive_delay);
+        ahb_idle();
+        return;
+      end
+    end
+    ahb_data_phase = 1;
+    #(hclk_drive_delay);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? write_data : 32'h0;
+
+    // Present the next address phase once the first ERROR cycle is seen
+    first_error = 0;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        first_status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+        break;
+      end
+      if (ahb_hresp === 1'b1 && !first_error) begin
+        first_error = 1;
+        #(hclk_drive_delay);
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = next_address;
+        ahb_hwrite = next_write;
+        ahb_hsize = 3'd2;
+      end
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB access to %h never completes", address));
+        #(hclk_drive_delay);
+        ahb_idle();
+        return;
+      end
+    end
+    if (first_status == AHB_ERROR)
+      ahb_errors_seen++;
+    if (!first_error) begin
+      fail($sformatf("AHB access to %h of size %0d ended without an ERROR cycle; next transfer not presented",
+                     address, size));
+      #(hclk_drive_delay);
+      ahb_idle();
+      return;
+    end
+
+    // Data phase of the next transfer, whose address phase ended at this edge
+    #(hclk_drive_delay);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = next_write ? next_data : 32'h0;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+        read_data = ahb_hrdata;
+        if (status == AHB_ERROR)
+          ahb_errors_seen++;
+        break;
+      end
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB access to %h after an ERROR never completes", next_address));
+        status = AHB_ERROR;
+        break;
+      end
+    end
+    #(hclk_drive_delay);
+    ahb_idle();
+  endtask
 
   task automatic ahb_agent_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               input logic [2:0] size, output logic [31:0] read_data, output int status);
@@ -1259,6 +1407,7 @@ module bonham_mpd_tb;
   int change_frame [$];
   logic [11:0] change_address [$];
   logic [31:0] change_data [$];
+  bit stamp_from_acceptance = 0;
   int predicted_events [CHANNELS];
   int predicted_first_fire [CHANNELS];
   int boundary_fires;
@@ -1620,6 +1769,8 @@ module bonham_mpd_tb;
 
   // Frame timestamp that the generated schedule gives
   function automatic logic [47:0] frame_ts_expected(int frame, logic [47:0] ts_base);
+    if (stamp_from_acceptance)
+      return frame_ts[frame];
     return ts_base + 48'(generated_offset(frame * BEATS_PER_FRAME)) + 48'(instance_value);
   endfunction
 
@@ -1946,6 +2097,24 @@ module bonham_mpd_tb;
     end
     reg_expect(REG_INSTANCE, 32'hF, "INSTANCE after erroneous writes");
 
+    // Start a read, then a write, in the second ERROR cycle
+    begin
+      int first_status;
+      ahb_refused_then(1, REG_POST_TRIGGER, 3'd1, 0, REG_HOLDOFF, 32'h0, first_status, data, status);
+      check(first_status == AHB_ERROR, "halfword write to POST_TRIGGER not answered with ERROR");
+      check(status == AHB_OKAY && data === 32'h42,
+            $sformatf("read of HOLDOFF in the second ERROR cycle: %s, data %h, expected 42",
+                      status == AHB_OKAY ? "OKAY" : "ERROR", data));
+      ahb_refused_then(0, REG_ENABLE + 12'h2, 3'd2, 1, REG_THRESHOLD + 12'h4, 32'h5C, first_status, data, status);
+      check(first_status == AHB_ERROR, "misaligned read of ENABLE not answered with ERROR");
+      check(status == AHB_OKAY, "write of THRESHOLD[1] in the second ERROR cycle not answered with OKAY");
+      shadow[REG_THRESHOLD + 12'h4] = 32'h5C;
+      reg_expect(REG_THRESHOLD + 12'h4, 32'h5C, "THRESHOLD[1] written in the second ERROR cycle");
+      reg_expect(REG_HOLDOFF, 32'h42, "HOLDOFF after a write in the second ERROR cycle");
+      reg_expect(REG_POST_TRIGGER, 32'h81, "POST_TRIGGER after a refused halfword write");
+      $display("[%0d] transfers in the second ERROR cycle completed with their own address", cycle);
+    end
+
     // Restore the reset values
     reg_write(REG_INSTANCE, 32'h0);
     reg_write(REG_ENABLE, CHANNEL_MASK);
@@ -1981,6 +2150,12 @@ module bonham_mpd_tb;
     check_event_counts("after the case");
     for (int k = 0; k < CHANNELS; k++)
       $display("[%0d] channel %0d: %0d record(s)", cycle, k, rx_by_channel[k]);
+    final_checks(1);
+
+    // Drive the transform into saturation both ways
+    core_reset_between_cases();
+    run_case("saturation");
+    check_event_counts("after case saturation");
     final_checks(1);
   endtask
 
@@ -2113,6 +2288,74 @@ module bonham_mpd_tb;
     drain(3000, 200000);
     check_event_counts("after pass 2");
     check(local_abort_count == 2, $sformatf("%0d abort packets after 2 core resets", local_abort_count));
+    final_checks(1);
+
+    // Pass 3: a reset of minimum length while a loud STF fills the filter
+    reset_in_loud_input("two_packets", 90);
+    check(local_abort_count == 3, $sformatf("%0d abort packets after 3 core resets", local_abort_count));
+  endtask
+
+  // Reset the core for the minimum time at a frame of a case, then replay the
+  // whole case. The case's first snapshot must begin with the first sample
+  // after the reset, so that old samples left in the filter would show.
+  task automatic reset_in_loud_input(string name, int reset_frame);
+    bit ok;
+    longint start;
+    real low_ns;
+    realtime asserted_at;
+    longint beats_before_case;
+    chain_packet first;
+    load_case(name, ok);
+    if (!ok)
+      return;
+    for (int k = 0; k < CHANNELS; k++) begin
+      rx_by_channel[k] = 0;
+      seen_channel[k] = 0;
+    end
+    write_case_config();
+    start = cycle + 8;
+    expect_case_packets(ts_of_cycle(start) - case_ts_base);
+
+    // The oldest snapshot sample lies index frames before the mark
+    first = local_expect.size() > 0 ? local_expect[0] : null;
+    check(first != null && first.beat.size() == ABORT_BEATS &&
+          case_frame_of_ts(first.beat[0][47:0] - (ts_of_cycle(start) - case_ts_base), first.beat[0][55:52]) ==
+          int'($signed(first.beat[1][15:0])),
+          $sformatf("case %s: the first record's snapshot does not begin with the first sample", name));
+    local_expect.delete();
+    beats_before_case = ingress_accepted;
+    schedule_case_ingress(start);
+    progress($sformatf("case %s started, core reset due at frame %0d", name, reset_frame));
+    while (ingress_accepted - beats_before_case < longint'(BEATS_PER_FRAME * reset_frame) && !stimulus_done())
+      @(posedge core_clk);
+    check(!stimulus_done(), "stimulus over before the reset frame");
+
+    // Stop the stimulus and hold the reset just over four hclk cycles.
+    // Beats are offered again once the reset has reached the port.
+    low_ns = 4.0 * hclk_period + 0.5 + real'(random32() % 300) / 100.0;
+    pulse_core_reset(0.0, 1);
+    asserted_at = $realtime;
+    stim_active = 0;
+    in_present = -1;
+    wait_cycles(RESET_SETTLE_CYCLES);
+    ingress_filler = 1;
+    in_present = -2;
+    #(asserted_at + low_ns - $realtime);
+    ingress_filler = 0;
+    in_present = -1;
+    release_core_reset();
+    $display("[%0d] core reset held %.2f ns at frame %0d", cycle, low_ns, reset_frame);
+    wait_initial_abort();
+
+    // Replay the case from the reset
+    for (int k = 0; k < CHANNELS; k++) begin
+      rx_by_channel[k] = 0;
+      seen_channel[k] = 0;
+    end
+    shadow.delete();
+    instance_value = 0;
+    run_case(name);
+    check_event_counts($sformatf("after case %s replayed", name));
     final_checks(1);
   endtask
 
@@ -2428,6 +2671,85 @@ module bonham_mpd_tb;
     end
     check_event_counts("after the stalls");
     report_figures_generated();
+    final_checks(1);
+
+    // Ingress above the rated input, from the next core reset
+    core_reset_between_cases();
+    ingress_bursts();
+  endtask
+
+  // Bursts of back-to-back beats, each from an idle ingress, within the
+  // first snapshot of every channel. ingress_tready must hold back every beat
+  // that the pacer has no room for, so the snapshots match the lane model
+  // run on the accepted beats with their acceptance times.
+  task automatic ingress_bursts();
+    localparam int BURSTS = 35;
+    localparam int BURST_BEATS = 24;
+    longint start;
+    longint burst_cycle;
+    longint waits_before;
+    int beat;
+    tone_setup(8, 8'hFF, 4'd6);
+    for (int k = 0; k < CHANNELS; k++) begin
+      tone_amplitude[k] = 900 + 40 * k;
+      tone_extra[k] = 300;
+      tone_offset_frames[k] = 0;
+      loose_channel[k] = 0;
+      loose_flag[k] = -1;
+      loose_beat1_valid[k] = 0;
+      loose_sample_valid[k] = 0;
+    end
+    tone_on_frames = 230;
+    tone_period_frames = 1000;
+    generate_tones(BURSTS * BURST_BEATS / BEATS_PER_FRAME);
+    channelize();
+    change_frame.delete();
+
+    // Offer each burst at once. Bursts start 140 to 147 clocks apart, so
+    // that each finds the pacer idle at another phase of its spacing count.
+    stim_count = gen_frames * BEATS_PER_FRAME;
+    stim_cycle = new[stim_count];
+    stim_data = new[stim_count];
+    stim_accept = new[stim_count];
+    burst_cycle = 0;
+    for (int b = 0; b < BURSTS; b++) begin
+      for (int i = 0; i < BURST_BEATS; i++) begin
+        beat = b * BURST_BEATS + i;
+        stim_cycle[beat] = burst_cycle;
+        stim_data[beat] = {16'(gen_samples_q[2 * beat + 1]), 16'(gen_samples_i[2 * beat + 1]),
+                           16'(gen_samples_q[2 * beat]), 16'(gen_samples_i[2 * beat])};
+        stim_accept[beat] = -1;
+      end
+      burst_cycle += 140 + b % 8;
+    end
+    start = cycle + 20;
+    waits_before = ingress_credit_waits;
+    match_mode = MATCH_SET;
+    hold_local = 1;
+    stim_strict = 0;
+    stim_next = 0;
+    stim_base = start;
+    stim_active = 1;
+    progress($sformatf("%0d bursts of %0d beats started", BURSTS, BURST_BEATS));
+    wait_stimulus_done(40000);
+    drain(1500, 20000);
+    $display("[%0d] ingress_tready held back a beat in %0d cycles beyond the clock after each beat", cycle,
+             ingress_credit_waits - waits_before);
+    check(ingress_credit_waits - waits_before > 0, "bursts never met the ingress credit limit");
+
+    // Compare with the lane model, timestamps from the acceptance cycles
+    stamp_from_acceptance = 1;
+    expect_generated(start, 1);
+    stamp_from_acceptance = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      check(predicted_events[k] == 1, $sformatf("bench stimulus: channel %0d fires %0d times, expected once",
+                                                k, predicted_events[k]));
+    hold_local = 0;
+    $display("[%0d] comparing %0d held packets with %0d expected", cycle, held_local.size(), local_expect.size());
+    foreach (held_local[i])
+      match_local(held_local[i], int'(held_local[i].beat[0][51:49]));
+    held_local.delete();
+    check_event_counts("after the bursts");
     final_checks(1);
   endtask
 
