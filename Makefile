@@ -23,7 +23,7 @@ check-cases:
 
 # Run the testbench through the sign-off command
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Check constraints on the placed design
 early: placed
