@@ -27,3 +27,28 @@ xsim: $(FOUR_STATE_DIR)/files.f
 	    grep -q "BENCH FAIL" $(FOUR_STATE_DIR)/$$run.log && { echo "xsim: $$run printed BENCH FAIL"; exit 1; }; \
 	    echo "xsim: $$run passed"; \
 	done
+
+# Scan shift simulation
+SCAN_NETLIST ?= $(FLOW_DIR)/legalize/$(DESIGN_NAME).v
+SCAN_DIR ?= build/scan
+SCAN_SIM := poppy sim --threads 4
+SCAN_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    -DFUNCTIONAL -nospecify
+
+.PHONY: scan-shift
+
+# Trace the chains, then shift through all of them from unknown state
+scan-shift:
+	@echo "scan-shift: tracing $(SCAN_NETLIST)"
+	@$(PYTHON) flow/scan_shift.py --netlist $(SCAN_NETLIST) --design $(DESIGN_JSON) --settings flow/config.mk --out $(SCAN_DIR) \
+	    || { echo "scan-shift: chains of $(SCAN_NETLIST) broken"; echo "SCAN FAIL"; exit 1; }
+	@echo "scan-shift: simulating $(SCAN_NETLIST)"
+	@start=$$(date +%s%N); \
+	$(SCAN_SIM) -f $(SCAN_DIR)/files.f $(SCAN_MODELS) --top scan_shift_tb --seed 1 2>&1 | tee $(SCAN_DIR)/sim.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "scan-shift: simulation took $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit status $$status"; \
+	if [ $$status -ne 0 ] || [ "$$(grep '^SCAN ' $(SCAN_DIR)/sim.log | tail -1)" != "SCAN PASS" ]; then echo "SCAN FAIL"; exit 1; fi; \
+	echo "SCAN PASS"
