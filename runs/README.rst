@@ -54,3 +54,14 @@ or the placed design area.
      -
      - 3,349,947
      - ``first_placement_8ch.rst``
+   * - bench, coverage, mutants
+     - df9a0fe
+     - 4
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_mutants.rst``
