@@ -43,15 +43,18 @@ read_slang -top $top -G CHANNELS=$::env(CHANNELS) {*}$::env(RTL_FILES)
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Keep the clock gates that the RTL places
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-puts "synthesis: [llength $gates] clock gates kept"
-if {[llength $gates]} {
-    set_dont_touch $gates
+# Keep the kit cells that the RTL places: clock gates and the reset bypass muxes
+set kit_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
+foreach master {sg13g2_slgcp_1 sg13g2_mux2_1} {
+    set count [llength [get_cells -quiet -hierarchical -filter "ref_name == $master"]]
+    puts "synthesis: $count instances of $master kept"
+}
+if {[llength $kit_cells]} {
+    set_dont_touch $kit_cells
 }
 
 # Synthesize
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/$top.v

@@ -7,13 +7,14 @@ THREADS ?= 8
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr -no_init -no_splash -threads $(THREADS) -exit
 PICTURE_TOOL := openroad -no_init -no_splash -threads $(THREADS) -exit
+REPORT_TOOL := openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON ?= python3
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 # Design
 FLOW_DIR := build/flow
-CHANNELS ?= 8
+CHANNELS ?= 4
 SDC_FILE := constraints/bonham_mpd.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -25,6 +26,8 @@ export SYNTH_NETLIST := $(NETLIST)
 export FLOORPLAN_NUMBERS := $(NUMBERS)
 export LAYOUT_SETUP_HOOK := tools/layout_setup.tcl
 export REPAIR_DESIGN_HOOK := tools/repair_design.tcl
+export EXTRACT_HOOK := tools/extract.tcl
+export CLOCK_TREE_HOOK := tools/clock_tree.tcl
 
 # Rewrite a stamp only when the content of its inputs changes, so that make's dates follow content
 define write_stamp
@@ -33,7 +36,7 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
 endef
 
-.PHONY: synth floorplan place placed check-floorplan picture FORCE
+.PHONY: synth floorplan place placed check-floorplan picture cts clock-report global-route route gds equiv FORCE
 
 # Synthesis
 $(FLOW_DIR)/synth/inputs.sha256: FORCE
@@ -55,7 +58,7 @@ $(NUMBERS): $(FLOW_DIR)/floorplan/numbers.sha256
 	    --tcl $@ --json $(FLOW_DIR)/floorplan/floorplan.json
 
 # Layout stages, each from the database of the one before
-LAYOUT_COMMON := flow/load.tcl flow/config.mk $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
+LAYOUT_COMMON := flow/load.tcl flow/corners.tcl flow/cell_counts.tcl flow/timing_report.tcl flow/sram_clocks.tcl flow/config.mk $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
 
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha256: FORCE $(2)
@@ -73,11 +76,16 @@ $(eval $(call layout_stage,pins,$(FLOW_DIR)/macros/$(DESIGN_NAME).odb $(NUMBERS)
 $(eval $(call layout_stage,scan,$(FLOW_DIR)/pins/$(DESIGN_NAME).odb,$(FLOW_DIR)/pins/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,clock_gates,$(FLOW_DIR)/scan/$(DESIGN_NAME).odb,$(FLOW_DIR)/scan/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,grid,$(FLOW_DIR)/clock_gates/$(DESIGN_NAME).odb,$(FLOW_DIR)/clock_gates/$(DESIGN_NAME).odb))
-$(eval $(call layout_stage,global_place,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,port_registers,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,global_place,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,stitch,$(FLOW_DIR)/global_place/$(DESIGN_NAME).odb,$(FLOW_DIR)/global_place/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,legalize,$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb $(REPAIR_DESIGN_HOOK),$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb))
 
-floorplan: $(FLOW_DIR)/grid/$(DESIGN_NAME).odb
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb $(CLOCK_TREE_HOOK),$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK),$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb))
+
+floorplan: $(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb
 
 place: $(FLOW_DIR)/global_place/$(DESIGN_NAME).odb
 
@@ -95,3 +103,50 @@ runs/placed.png: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb flow/picture.tcl
 	    $(PICTURE_TOOL) flow/picture.tcl
 
 picture: runs/placed.png
+
+# Clock tree
+cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
+
+# Global route and the routes across the SRAM channels
+global-route: $(FLOW_DIR)/global_route/$(DESIGN_NAME).odb
+	$(PYTHON) flow/channel_congestion.py --guides $(FLOW_DIR)/global_route/route.guide \
+	    --floorplan $(FLOW_DIR)/floorplan/floorplan.json --settings flow/config.mk --lef $(LEF_FILES) \
+	    --report $(FLOW_DIR)/global_route/reports/channels.rpt
+
+# Insertion delay and skew at each corner, one corner a session, on placed wires or, after routing, extracted ones
+CLOCK_REPORT_CORNERS := slow typ fast
+CLOCK_REPORT_STAGE ?= cts
+CLOCK_REPORT_EXTRACT := $(if $(filter detail_route,$(CLOCK_REPORT_STAGE)),1,0)
+clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN_NAME).odb flow/clock_report.tcl flow/corners.tcl flow/sram_clocks.tcl
+	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	    CLOCK_REPORT_DEF=$(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN_NAME).def CLOCK_REPORT_CORNER=$$corner \
+	    CLOCK_REPORT_EXTRACT=$(CLOCK_REPORT_EXTRACT) CLOCK_REPORT_FILE=$(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/reports/clock_$$corner.rpt \
+	    $(REPORT_TOOL) flow/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# Netlist of a stage, for the equivalence check
+$(FLOW_DIR)/%/$(DESIGN_NAME).v: $(FLOW_DIR)/%/$(DESIGN_NAME).odb flow/netlist.tcl
+	STAGE_DIR=$(FLOW_DIR)/$* STAGE_INPUT_DB=$< NETLIST_FILE=$@ $(LAYOUT_TOOL) -log $(FLOW_DIR)/$*/netlist.log flow/netlist.tcl
+
+# Equivalence of the last netlist with the RTL; only exit 0 passes
+EQUIV_STAGE ?= legalize
+EQUIV_WALL_S ?= 3600
+EQUIV_THREADS ?= $(THREADS)
+equiv: $(FLOW_DIR)/$(EQUIV_STAGE)/$(DESIGN_NAME).v $(NETLIST)
+	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" STAGES_DIR=$(FLOW_DIR)/synth/stages EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    THREADS=$(EQUIV_THREADS) \
+	    bash tools/equivalence.sh $< $(FLOW_DIR)/equiv_$(EQUIV_STAGE)
+
+# Detailed route and fill
+route: $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb
+
+# GDS merged in KLayout with the kit's cell layouts and the SRAM's
+GDS_PYTHON ?= $(PYTHON_EXE)
+GDS_FILE := $(FLOW_DIR)/gds/$(DESIGN_NAME).gds
+$(GDS_FILE): $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb flow/merge_gds.py
+	@mkdir -p $(@D)
+	$(GDS_PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/detail_route/$(DESIGN_NAME).def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_FILES) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds --top $(DESIGN_NAME) --out $@
+
+gds: $(GDS_FILE)
