@@ -326,6 +326,24 @@ def main():
         fail(f"{chained} of {len(scan)} scan flops lie on the chains")
     print(f"check: {len(starts)} chains hold {chained} scan flops")
 
+    # Registers behind the west and east output pins lie at their edge
+    depth = float(settings["PORT_REGISTER_DEPTH"])
+    edge_registers = 0
+    for name, pin in sorted(pins.items()):
+        if pin["direction"] != "OUTPUT" or pin["x"] is None or not re.fullmatch(r"chain_.*|ts_out\[\d+\]", name):
+            continue
+        side = "west" if pin["x"] - die[0] < die[2] - pin["x"] else "east"
+        behind = source(pins_net.get(("PIN", name), ""))
+        if behind is None or behind[0] != "flop":
+            fail(f"pin {name} is not driven by a register")
+            continue
+        box = box_of(design["components"][behind[1]], sizes)
+        reach = box[2] - core[0] if side == "west" else core[2] - box[0]
+        if reach > depth + 1e-6:
+            fail(f"{behind[1]} behind pin {name} reaches {reach:.1f} um from the {side} edge, over {depth} um")
+        edge_registers += 1
+    print(f"check: {edge_registers} registers behind the side output pins")
+
     if failures:
         print(f"check: {len(failures)} failures")
         sys.exit(1)

@@ -33,6 +33,21 @@ foreach inst $gates {
     set_dont_touch [$inst getName]
 }
 
+# Keep the reset bypass muxes, the cells that test_mode selects
+# Each is a single mux cell so that the reset cannot glitch while test_mode and the pin change together.
+set bypass 0
+foreach iterm [[$block findNet $::env(TEST_MODE_PORT)] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::env(RESET_BYPASS_MASTER)} {
+        set_dont_touch [$inst getName]
+        incr bypass
+    }
+}
+puts "clock gates: $bypass reset bypass muxes kept"
+if {$bypass == 0} {
+    error "clock gates: no $::env(RESET_BYPASS_MASTER) on $::env(TEST_MODE_PORT)"
+}
+
 # Save the stage
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

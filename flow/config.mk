@@ -24,10 +24,11 @@ export TRACK_PITCH_Y = 0.42
 
 # Macros
 export MACRO_ORIENTATIONS = R0 MX MY R180
-export MACRO_KEEPOUT_X = 10
+export MACRO_KEEPOUT_X = 20
 export MACRO_KEEPOUT_Y = 7.56
 export MACRO_BACK_GAP = 7.56
-export CENTRAL_CHANNEL = 280
+export MACRO_SIDE_GAP = 9.6
+export CENTRAL_CHANNEL = 200
 export PIN_CHANNEL = 40
 
 # Pins
@@ -35,6 +36,10 @@ export PIN_LAYER_SIDES = Metal3
 export PIN_LAYER_EDGES = Metal2
 export PIN_PITCH_SIDES = 0.84
 export PIN_PITCH_EDGES = 1.92
+
+# Port registers: how far from the west or east edge the registers behind the side pins may reach, and the gap at the edge
+export PORT_REGISTER_DEPTH = 100
+export PORT_REGISTER_INSET = 9.6
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
@@ -48,6 +53,8 @@ export SCAN_DOMAINS = core_clk hclk
 export SCAN_BAND_HEIGHT = 30.24
 export SCAN_SYNC_FIRST_STAGE = *stage1*
 export CLOCK_GATE_MASTER = sg13g2_slgcp_1
+export TEST_MODE_PORT = test_mode
+export RESET_BYPASS_MASTER = sg13g2_mux2_1
 
 # Power grid
 export GRID_RAIL_WIDTH = 0.44
@@ -58,6 +65,9 @@ export GRID_TOP_LAYER = TopMetal1
 export GRID_TOP_WIDTH = 2.2
 export GRID_TOP_PITCH = 75.6
 
+# Port buffers
+export PORT_BUFFER_CELL = sg13g2_buf_2
+
 # Placement
 export PLACE_DENSITY = 0.66
 export PLACE_SEED = 1
@@ -65,8 +75,24 @@ export PLACE_SEED = 1
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
 export CTS_MAX_FANOUT = 8
+export CTS_MAX_SKEW = 0.3
+
+# Clock report limits, and each SRAM clock against its capture registers
+export CLOCK_INSERTION_LIMIT = 3.0
+export CLOCK_SKEW_LIMIT = 0.6
+export SRAM_CLOCK_LATE_LIMIT = 0.1
+export SRAM_CLOCK_EARLY_LIMIT = 0.3
+
+# Global route: capacity kept back by layer
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.2 Metal5 0.3
+
+# Antennas
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+
+# Fill, without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0

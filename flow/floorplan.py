@@ -7,15 +7,24 @@ import math
 import re
 import sys
 
-# Planned cells by region, from the unit table of the plan
+# Planned cells by region at four channels, from the unit table of the plan
 PLANNED_CELLS = {
-    "channelizer": 50000,
+    "channelizer": 43000,
     "lane0": 33000,
     "lane1": 33000,
     "merge": 5300,
     "control": 4000,
 }
-STACK = ["channelizer", "band_a", "lane0", "band_b", "lane1", "queue", "merge", "control"]
+CHANNELS_PER_BAND = 4
+BANDS = ["band_a", "band_b"]
+
+
+def stack_of(lanes):
+    """Regions from south to north: the channelizer, a band and a lane for each lane, the queue, merge and control."""
+    stack = ["channelizer"]
+    for lane in range(lanes):
+        stack += [BANDS[lane], f"lane{lane}"]
+    return stack + ["queue", "merge", "control"]
 
 
 def read_settings(path):
@@ -112,28 +121,35 @@ def main():
     sram_area = srams * sram_width * sram_height
     print(f"floorplan: {len(instances)} instances, {srams} SRAMs, cell area {cell_area:.0f} um2 with scan flops")
 
+    # Derive the lanes from the SRAMs, two of which form the queue
+    histories = srams - 2
+    if histories <= 0 or histories % CHANNELS_PER_BAND or histories // CHANNELS_PER_BAND > len(BANDS):
+        sys.exit(f"floorplan: {srams} SRAMs fit no band plan")
+    lanes = histories // CHANNELS_PER_BAND
+    stack = stack_of(lanes)
+    planned = {region: count for region, count in PLANNED_CELLS.items() if region in stack}
+
     # Size the core from the utilization
     utilization = float(settings["CORE_UTILIZATION"]) / 100
     core_area = (cell_area + sram_area) / utilization
     keepout_x = float(settings["MACRO_KEEPOUT_X"])
     keepout_y = float(settings["MACRO_KEEPOUT_Y"])
     back_gap = float(settings["MACRO_BACK_GAP"])
-    least_width = 2 * sram_width + float(settings["CENTRAL_CHANNEL"])
+    least_width = 2 * (sram_width + float(settings["MACRO_SIDE_GAP"])) + float(settings["CENTRAL_CHANNEL"])
     core_width = snap_up(max(math.sqrt(core_area / float(settings["CORE_ASPECT_RATIO"])), least_width), site_width)
     core_height = snap_up(core_area / core_width, row_height)
 
     # Share the rows between regions by the area of cells with hierarchical names
-    measured = sum(region_area.values())
+    measured = sum(area for region, area in region_area.items() if region in planned)
     if measured > 0.5 * named_area:
-        shares = {region: area / measured for region, area in region_area.items()}
+        shares = {region: region_area[region] / measured for region in planned}
         basis = "measured"
     else:
-        planned = sum(PLANNED_CELLS.values())
-        shares = {region: count / planned for region, count in PLANNED_CELLS.items()}
+        shares = {region: count / sum(planned.values()) for region, count in planned.items()}
         basis = "planned"
     band_height = 2 * keepout_y + 2 * sram_height + back_gap
     queue_height = 2 * keepout_y + sram_height
-    free_height = core_height - 2 * band_height - queue_height
+    free_height = core_height - lanes * band_height - queue_height
     if free_height <= 0:
         sys.exit("floorplan: the SRAM bands do not fit the core height")
     side_pins = 2 * 64 + 2 * 3 + 2 * 48
@@ -144,9 +160,11 @@ def main():
         heights[region] = max(heights[region], least)
     heights["merge"] = max(heights["merge"], pin_span + 2 * row_height)
     excess = sum(heights.values()) - free_height
-    for region in ("channelizer", "lane0", "lane1"):
-        heights[region] -= excess * shares[region] / (shares["channelizer"] + shares["lane0"] + shares["lane1"])
-    heights["band_a"] = heights["band_b"] = band_height
+    logic = ["channelizer"] + [f"lane{lane}" for lane in range(lanes)]
+    for region in logic:
+        heights[region] -= excess * shares[region] / sum(shares[r] for r in logic)
+    for band in BANDS[:lanes]:
+        heights[band] = band_height
     heights["queue"] = queue_height
 
     # Stack the regions from south to north
@@ -154,19 +172,21 @@ def main():
     margin_y = float(settings["CORE_MARGIN_Y"])
     bottom = {}
     y = margin_y
-    for region in STACK:
+    for region in stack:
         bottom[region] = snap(y, row_height) if region != "channelizer" else margin_y
         y = bottom[region] + heights[region]
     regions = {}
-    for index, region in enumerate(STACK):
-        top = bottom[STACK[index + 1]] if index + 1 < len(STACK) else margin_y + core_height
+    for index, region in enumerate(stack):
+        top = bottom[stack[index + 1]] if index + 1 < len(stack) else margin_y + core_height
         regions[region] = [round(bottom[region], 3), round(top, 3)]
 
     # Place SRAM slots: rows face away from each other in a band, the queue faces the merge logic
-    west_x = margin_x
-    east_x = round(margin_x + core_width - sram_width, 3)
+    # Leave a routing gap between each SRAM and the core's side, so that wires along the edges pass the rows
+    side_gap = snap(float(settings["MACRO_SIDE_GAP"]), site_width)
+    west_x = round(margin_x + side_gap, 3)
+    east_x = round(margin_x + core_width - side_gap - sram_width, 3)
     slots = []
-    for band in ("band_a", "band_b"):
+    for band in BANDS[:lanes]:
         south_y = snap_up(regions[band][0] + keepout_y, row_height)
         north_y = snap_up(south_y + sram_height + back_gap, row_height)
         slots += [
@@ -200,7 +220,7 @@ def main():
         "history_slots": slots,
         "queue_slots": queue_slots,
         "side_pin_first_y": round(side_first, 3),
-        "central_channel_um": round(core_width - 2 * sram_width, 3),
+        "central_channel_um": round(east_x - west_x - sram_width, 3),
     }
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=2)

@@ -4,6 +4,25 @@ source [file dirname [info script]]/load.tcl
 set reports $stage_dir/reports
 file mkdir $reports
 
+# Put a buffer on every port that switches
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
+# Buffer the inputs that case analysis holds, which buffer_ports leaves out
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] getName] eq $::env(PORT_BUFFER_CELL)} {
+        continue
+    }
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+    puts "legalize: buffer on [$bterm getName]"
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 if {[info exists ::env(REPAIR_DESIGN_HOOK)]} {
@@ -42,6 +61,8 @@ report_worst_slack -min -digits 3 >> $reports/wns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_design_area
 report_design_area > $reports/area.rpt
+source [file dirname [info script]]/cell_counts.tcl
+write_cell_counts $reports/cells.rpt
 
 # Save the stage
 write_db $stage_dir/$design.odb

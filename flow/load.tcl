@@ -18,9 +18,7 @@ if {[info exists ::env(STAGE_INPUT_DB)]} {
 }
 
 # Read Liberty at each corner
-set corner_libs(slow) {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-set corner_libs(fast) {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-set corner_libs(typ) {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+source [file dirname [info script]]/corners.tcl
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
     lassign $corner_libs($corner) cells macro

@@ -21,11 +21,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "macros: [llength $history] history and [llength $queue] queue SRAMs"
-if {[llength $history] != 8 || [llength $queue] != 2} {
-    error "macros: expected 8 history and 2 queue SRAMs"
+if {[llength $history] != [array size history_slot] || [llength $queue] != [array size queue_slot]} {
+    error "macros: the floorplan has [array size history_slot] history and [array size queue_slot] queue slots"
 }
 
-# Place history SRAMs in channel order, two bands of two rows
+# Place history SRAMs in channel order, each band two rows of two
 foreach entry [lsort -integer -index 0 $history] {
     lassign $entry channel inst
     lassign $history_slot($channel) x y orient
