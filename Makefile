@@ -8,7 +8,7 @@ CONFIG := signoff/bonham_mpd.toml
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all cases check-cases bench early ci signoff
+.PHONY: all cases check-cases bench early check-route equiv-routed scan-routed clock-routed ci signoff
 
 all: placed
 
@@ -29,9 +29,25 @@ bench:
 early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/legalize/$(DESIGN_NAME).def --out build/signoff/early
 
-# Everything that continuous integration runs
-ci: check-cases bench xsim placed early
+# Fail on router violations or negative slack that the pending list does not name
+check-route: route
+	$(PYTHON) flow/check_route.py --reports $(FLOW_DIR)/detail_route/reports --pending signoff/pending
 
-# Whole sign-off
-signoff: placed
+# Prove the routed netlist equal to the RTL
+equiv-routed: route
+	$(MAKE) equiv EQUIV_STAGE=detail_route
+
+# Shift through every chain of the routed netlist
+scan-routed: route
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/detail_route/$(DESIGN_NAME).v SCAN_DIR=build/scan/route
+
+# Insertion delay and skew on extracted wires at every corner
+clock-routed: route
+	$(MAKE) clock-report CLOCK_REPORT_STAGE=detail_route
+
+# Everything that continuous integration runs
+ci: check-cases bench xsim placed early check-route equiv-routed scan-routed
+
+# Whole sign-off and the project's own checks
+signoff: gds check-floorplan check-route clock-routed equiv-routed scan-routed xsim
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/bonham_mpd

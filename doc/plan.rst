@@ -633,6 +633,70 @@ synchronized reset ends, is answered with a two-cycle ERROR response by a
 small front end and has no effect; an access in the first cycle after that
 completes normally.
 
+Floorplan
+---------
+
+The outline is a rectangle about three times taller than wide, and the data
+flows from south to north. It is derived from 62% utilization: the
+synthesized cells, counted at the area of their scan twins, and the SRAMs
+over the core. At 4 channels the cells take 1,760,991 um2 and the six SRAMs
+(416.64 by 118.78 um each) 296,931 um2, so the core needs 3,320,900 um2.
+With an aspect ratio of 3 that gives a core of 1052.64 by 3156.30 um and a
+die of 1062.24 by 3171.42 um (3,368,809 um2), with the rows' margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, south to north
+     - y (um)
+     - Contents
+   * - Channelizer
+     - 7.6 to 1262.5
+     - ingress registers at the south pins, ``frame_pacer``, ``pfb``,
+       ``fft8``, the coefficient bank
+   * - Band A
+     - 1262.5 to 1523.3
+     - ``history[0..3]``: a south row (R0, MY) with its pins facing south and
+       a north row (MX, R180) with its pins facing north, west and east of a
+       200 um central channel
+   * - Lane 0
+     - 1523.3 to 2770.7
+     - ``corr_lane`` for channels 0 to 3
+   * - Queue row
+     - 2770.7 to 2903.0
+     - ``queue_lo`` and ``queue_hi`` (MX, R180), pins facing north
+   * - Merge
+     - 2903.0 to 3092.0
+     - ``event_merge``, ``ts_hop``; the chain and timestamp pins at y 2949
+       to 3045 on west and east, the east slice and the timestamp register
+       at the east pins
+   * - Control
+     - 3092.0 to 3163.9
+     - ``ahb_slave``, ``reg_bridge``, the bridge end of ``cfg_bus``, north
+       pins
+
+Each SRAM's pin edge faces a standard-cell channel of at least 40 um, which
+holds its input and output registers. The SRAMs sit 9.6 um in from the core
+sides with a 20 um keep-out beside them, which the global router needed to
+leave the channels' mouths without overflow. Over an SRAM only Metal5 is
+free, so all north to south traffic passes through the central channels:
+the band carries the SRAMs' write and read data, ``cfg_bus``, the snapshot
+bus, the timestamp copy for the ingress, scan and the clock trunk. At global
+route 166 nets cross band A's channel on Metal2 and 187 on Metal4, out of
+334 usable tracks on each. Macros and pins are placed by scripts that find
+them by query.
+
+Power grid
+~~~~~~~~~~
+
+``VDD`` and ``VSS`` run on Metal1 rails, Metal5 stripes east to west over
+the SRAMs, crossing their Metal4 supply pins (``VDDARRAY!`` joined to
+``VDD``), and TopMetal1 stripes north to south, which are the macro's supply
+pins so that the chip's TopMetal2 straps can join them anywhere. The rails
+join TopMetal1 through via stacks, because Metal5 stripes along the Metal1
+rails would run in the rails' own direction. There is no ring, and TopMetal2
+belongs to the chip.
+
 Clocks, scan and clock gating
 -----------------------------
 
