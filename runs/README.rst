@@ -65,3 +65,25 @@ or the placed design area.
      -
      -
      - ``bench_mutants.rst``
+   * - placement at 4 channels
+     - c2a1eda
+     - 4
+     - legalization
+     - +0.196
+     - 0
+     - -0.496
+     -
+     -
+     - 2,119,409
+     - ``routed_4ch.rst``
+   * - routed at 4 channels
+     - c2a1eda
+     - 4
+     - detailed route, fill, GDS
+     - +0.238
+     - 0
+     - +0.082 (fast, after repair)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``routed_4ch.rst``
