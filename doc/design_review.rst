@@ -99,32 +99,39 @@ and DR-20 from writing the specification.
      - medium
      - Each ``A_CLK`` within 0.1 ns of its capture registers, or ahead by at
        most 0.3 ns; capture registers at the pins.
-     - SRAM read paths after clock tree synthesis; the skew script.
+     - The clock report on the routed, extracted layout: every SRAM clock
+       lies 0.165 ns ahead to 0.024 ns behind its capture registers at
+       every corner (run record ``routed_4ch.rst``).
    * - DR-12
      - Hold padding at the SRAM inputs and port registers was not budgeted.
      - medium
      - One or two delay cells per SRAM input and port input bit, about 1,000
        cells, counted in the size and channel area.
-     - Hold at slow and fast corners in sign-off.
+     - Hold repair added 356 delay cells; routed hold is met by 0.082 ns at
+       the fast corner (run record ``routed_4ch.rst``).
    * - DR-13
      - At 4 channels the filter needs as many products a clock, and the
        bands' through traffic was undercounted.
      - medium
      - One branch a beat over two clocks at 4 channels; about 440 signals
        against about 1,100 tracks in a band.
-     - Trial synthesis at both values; global routing congestion.
+     - Trial synthesis at both values (``trial_synthesis.rst``); at 4
+       channels 166 and 187 nets cross band A's channel on Metal2 and
+       Metal4, against 334 tracks each.
    * - DR-14
      - The planning total did not add up.
      - low
-     - Corrected; replaced by the measured count.
-     - First synthesis count.
+     - Replaced by the measured count: 96,718 logic cells at 4 channels,
+       150,357 at 8.
+     - Trial synthesis (``trial_synthesis.rst``).
    * - DR-15
      - With the timestamp register at the west pins, ``ts_out`` closes with
        0.05 to 0.2 ns of slack.
      - low
      - The timestamp register and the east chain slice sit at the east pins.
-     - Placed timing of the ``ts_in`` to ``ts_out`` and chain paths; the
-       floorplan check.
+     - The floorplan check holds the side output registers within 100 um of
+       their edge; placed, the east-slice paths have at least 1.085 ns of
+       slack.
    * - DR-16
      - A silent channel has ``C = P = 0``, so ``|C|**2 >= T*P**2`` holds for
        any threshold; it fires after every re-arm, and with snapshots on each
