@@ -45,9 +45,14 @@ scan-routed: route
 clock-routed: route
 	$(MAKE) clock-report CLOCK_REPORT_STAGE=detail_route
 
+# Routed layout picture
+runs/routed.png: $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/detail_route/$(DESIGN_NAME).def PICTURE_FILE=$@ PICTURE_WIDTH=200 \
+	    $(PICTURE_TOOL) flow/picture_routed.tcl
+
 # Everything that continuous integration runs
 ci: check-cases bench xsim placed early check-route equiv-routed scan-routed
 
 # Whole sign-off and the project's own checks
-signoff: gds check-floorplan check-route clock-routed equiv-routed scan-routed xsim
+signoff: gds runs/routed.png check-floorplan check-route clock-routed equiv-routed scan-routed xsim
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/bonham_mpd
