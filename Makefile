@@ -7,6 +7,7 @@ CONFIG := signoff/bonham_mpd.toml
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/views.mk
 
 .PHONY: all cases check-cases bench early check-route equiv-routed scan-routed clock-routed ci signoff
 
@@ -51,8 +52,8 @@ runs/routed.png: $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb flow/picture_routed
 	    $(PICTURE_TOOL) flow/picture_routed.tcl
 
 # Everything that continuous integration runs
-ci: check-cases bench xsim placed early check-route equiv-routed scan-routed
+ci: check-cases bench xsim placed early check-route equiv-routed scan-routed views
 
 # Whole sign-off and the project's own checks
-signoff: gds runs/routed.png check-floorplan check-route clock-routed equiv-routed scan-routed xsim
+signoff: gds views check-views runs/routed.png check-floorplan check-route clock-routed equiv-routed scan-routed xsim
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/bonham_mpd
