@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/views.mk
 
-.PHONY: all cases check-cases bench early check-route equiv-routed scan-routed clock-routed ci signoff
+.PHONY: all cases check-cases bench early check-supply check-route equiv-routed scan-routed clock-routed ci signoff
 
 all: placed
 
@@ -29,6 +29,11 @@ bench:
 # Check constraints on the placed design
 early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/legalize/$(DESIGN_NAME).def --out build/signoff/early
+
+# Every supply pin on its net, and each grid connected
+check-supply: placed
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MASTER=$(SRAM_MASTER) \
+	    SUPPLY_DEF=$(FLOW_DIR)/legalize/$(DESIGN_NAME).def $(REPORT_TOOL) flow/check_supply.tcl
 
 # Fail on router violations or negative slack that the pending list does not name
 check-route: route
@@ -52,8 +57,8 @@ runs/routed.png: $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb flow/picture_routed
 	    $(PICTURE_TOOL) flow/picture_routed.tcl
 
 # Everything that continuous integration runs
-ci: check-cases bench xsim placed early check-route equiv-routed scan-routed views
+ci: check-cases bench xsim placed early check-supply check-route equiv-routed scan-routed views
 
 # Whole sign-off and the project's own checks
-signoff: gds views check-views runs/routed.png check-floorplan check-route clock-routed equiv-routed scan-routed xsim
+signoff: gds views check-views runs/routed.png check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/bonham_mpd
