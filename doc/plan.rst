@@ -753,6 +753,15 @@ SRAMs                         6           10
 tested and laid out. The plan's unit figures, which added up to about
 128,000 cells at 8 channels, are replaced by these counts.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cf05cf2, after a whole sign-off run found no
+fault in it (bench, gate-level simulation, equivalence and crossings
+passed). A later change to ``rtl/`` needs a reason from a report, a review or
+a failing test. The outline is fixed with it at 1062.24 by 3171.42 um
+(3,368,809 um2), derived from 62% utilization in the Floorplan section.
+
 Unit boundaries
 ---------------
 

@@ -80,3 +80,15 @@ The stitched legalized netlist and the routed netlist were each proved
 equal to the RTL (exit 0), with ``scan_en`` held at 0; glitches on clocks and
 resets are not checked by that proof. A netlist with one nand2 changed to an
 and2 was found not equivalent (exit 1).
+
+Known fault in the flow's own timing
+------------------------------------
+
+Writing the hand-off views showed that the platform's wire settings, which
+every stage sources, give the cut layers Via1 to Via4 2 ohm a via, where the
+technology LEF and sign-off use 20 ohm. The flow's extracted figures above
+are therefore optimistic on long nets (837 against 1,599 ohm on
+``scan_out[2]``); sign-off's own extraction of the same layout gives setup
++0.185 ns at the slow corner and hold +0.054 ns at the fast corner. The views
+set the LEF's via resistance before extracting. The flow's stages still use
+the platform's figure; setting it there means a new run from the floorplan.
