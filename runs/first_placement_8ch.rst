@@ -9,14 +9,14 @@ floorplan with scan flops counted, 63% after repair.
 Timing at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV
 and 0.2 ns setup uncertainty:
 
-======================  ========  ========
-Figure                  Before    After
-                        repair    repair
-======================  ========  ========
-WNS (ns)                -0.784    +0.047
-TNS (ns)                -41.057   0
-Hold WNS (ns)           -0.490 (not yet repaired)
-======================  ========  ========
+======================  ==========  ==========
+Figure                  Before      After
+                        repair      repair
+======================  ==========  ==========
+WNS (ns)                -0.784      +0.047
+TNS (ns)                -41.057     0
+Hold WNS (ns)           -0.490      not repaired
+======================  ==========  ==========
 
 The worst paths after repair end in the transform's 23170 products
 (``u_fft8.g_eight.term_b_imag``), the polyphase products

@@ -11,16 +11,16 @@ Figures by stage
 Slow corner 1.08 V, 125 C; fast corner 1.32 V, -40 C; 5% OCV, 0.2 ns setup
 and 0.05 ns hold uncertainty on ``core_clk``. Slacks in ns.
 
-===========================  =============  =========  ==========  =========
+===========================  ==============  =========  ==========  =========
 Stage                        Slow setup      Slow hold  Fast setup  Fast hold
                              WNS / TNS
-===========================  =============  =========  ==========  =========
+===========================  ==============  =========  ==========  =========
 Legalized, ideal clocks      +0.196 / 0      -0.496     not run     not run
 Clock tree, before repair    +0.112 / 0      -0.599     +2.010      -0.287
 Clock tree, after repair     +0.175 / 0      +0.237     +2.063      +0.100
 Global route, after repair   +0.155 / 0      +0.240     +2.153      +0.100
 Detailed route, extracted    +0.238 / 0      +0.221     +2.332      +0.082
-===========================  =============  =========  ==========  =========
+===========================  ==============  =========  ==========  =========
 
 The hold misses before repair lie at the SRAM inputs, as the review's DR-12
 expected; repair added 356 delay cells. Global route overflow is 0 and the
