@@ -1,7 +1,9 @@
 Runs
 ====
 
-One line a run that decided something, newest last. Stage is the last stage
+One line a run that decided something, newest last. ``signoff.csv`` holds
+the main figures of the last sign-off run made with ``--record``, written by
+the sign-off command; later runs hold the layout within 2% of it. Stage is the last stage
 reached. Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainties, in ns; hold is the worst hold slack before any
 hold repair unless noted. Area is the synthesized cell area, SRAMs included,
