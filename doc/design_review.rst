@@ -101,21 +101,22 @@ and DR-20 from writing the specification.
        most 0.3 ns; capture registers at the pins.
      - The clock report on the routed, extracted layout: every SRAM clock
        lies 0.165 ns ahead to 0.024 ns behind its capture registers at
-       every corner (run record ``routed_4ch.rst``).
+       every corner (run record "Placement to routed layout at 4 channels").
    * - DR-12
      - Hold padding at the SRAM inputs and port registers was not budgeted.
      - medium
      - One or two delay cells per SRAM input and port input bit, about 1,000
        cells, counted in the size and channel area.
      - Hold repair added 356 delay cells; routed hold is met by 0.082 ns at
-       the fast corner (run record ``routed_4ch.rst``).
+       the fast corner (run record "Placement to routed layout at 4 channels").
    * - DR-13
      - At 4 channels the filter needs as many products a clock, and the
        bands' through traffic was undercounted.
      - medium
      - One branch a beat over two clocks at 4 channels; about 440 signals
        against about 1,100 tracks in a band.
-     - Trial synthesis at both values (``trial_synthesis.rst``); at 4
+     - Trial synthesis at both values (run record "Trial synthesis at both
+       channel counts"); at 4
        channels 166 and 187 nets cross band A's channel on Metal2 and
        Metal4, against 334 tracks each.
    * - DR-14
@@ -123,7 +124,8 @@ and DR-20 from writing the specification.
      - low
      - Replaced by the measured count: 96,718 logic cells at 4 channels,
        150,357 at 8.
-     - Trial synthesis (``trial_synthesis.rst``).
+     - Trial synthesis (run record "Trial synthesis at both channel
+       counts").
    * - DR-15
      - With the timestamp register at the west pins, ``ts_out`` closes with
        0.05 to 0.2 ns of slack.

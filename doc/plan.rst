@@ -738,7 +738,7 @@ computes one branch a clock with the same 32 multipliers, since it still
 needs about 17 products a clock.
 
 The RTL elaborates and synthesizes at both values. Trial synthesis at both
-(the run record ``runs/trial_synthesis.rst``) gave:
+(the run record "Trial synthesis at both channel counts") gave:
 
 ============================  ==========  ==========
 Cells                         4 channels  8 channels
