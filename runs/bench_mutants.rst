@@ -47,16 +47,21 @@ Mutant    Change                                       Why it is left
                                                        early; the specification
                                                        lets frames in flight
                                                        mix coefficients
-92        end of a snapshot stream at word 255 stuck   not examined; the
-          off (``history``)                            control draw passes
-108       one bit of ``words_sent`` after a stream     not examined
+92        end of a snapshot stream at word 255 stuck   changes nothing at the
+          off (``history``)                            ports: the release ends
+                                                       the stream one clock
+                                                       later, when no new
+                                                       snapshot can start
+108       one bit of ``words_sent`` after a stream     the same as 92
           stuck (``history``)
-109       queue fetch ignores a colliding write        not examined
-          (``event_merge``)
 ========  ===========================================  ========================
 
-Survivors 92, 108 and 109 are weaknesses of the bench that stay listed until
-a test shows them.
+Survivor 109 of the control draw (the queue's head fetch ignoring a write in
+the same cycle) is caught since the ``queue_full`` run drains the full queue
+at 20% output-ready instead of 70%, so that head fetches meet record writes:
+``BENCH FAIL [20964] channel 1 record timestamp fffffffff13f earlier than its
+previous 00000000313b``. A sign-off run of lock, design, bench, coverage and
+mutants passed after that change.
 
 Four-state simulation
 ---------------------

@@ -2585,8 +2585,9 @@ module bonham_mpd_tb;
     reg_write(REG_SNAPSHOT_ENABLE, 32'h00);
     check(stim_count - stim_next > BEATS_PER_FRAME * 300,
           "bench stimulus too short for a late snapshot record to freeze");
+    // Drain slowly so that head fetches meet record writes
     out_mode = OUT_RANDOM;
-    out_ready_percent = 70;
+    out_ready_percent = 20;
     wait_stimulus_done(40000);
     out_mode = OUT_READY;
     drain(2000, 20000);
