@@ -11,7 +11,8 @@ Check              Result
 bench              16 of 16 items, twelve runs, 36 s
 coverage           lines 98.6%, branches 97.4% (bar 90%)
 mutants, all       26 of 30 caught (bar 26)
-mutants, control   17 of 20 caught (bar 14)
+mutants, control   17 of 20 caught (bar 14); 18 of 20 after the queue
+                   drain change below
 workload figure    ``bench_channel_samples_per_15_clocks`` = 8
 =================  =======================================================
 
