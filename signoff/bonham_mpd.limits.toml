@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 110,000 cells; twice that as the ceiling
-cells = 220000
+# planned size about 100,000 cells at the 4 channels kept after trial synthesis; twice that as the ceiling
+cells = 200000
 
 [limits]
 ir_drop_pct = 3
@@ -82,7 +82,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# sustained throughput of the testbench workload
+# sustained throughput of the testbench workload: two samples per channel every 15 clocks, 4 channels
 [[goal]]
 figure = "bench_channel_samples_per_15_clocks"
-min = 16
+min = 8
+
+# outline fixed at RTL freeze: 1062.24 by 3171.42 um from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3368800
+max = 3368820

@@ -7,11 +7,6 @@ synth = "build/flow/synth/bonham_mpd.v"
 def = "build/flow/detail_route/bonham_mpd.def"
 gds = "build/flow/gds/bonham_mpd.gds"
 
-# Outline fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 3368810
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
