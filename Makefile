@@ -37,23 +37,23 @@ check-supply: placed
 
 # Fail on router violations or negative slack that the pending list does not name
 check-route: route
-	$(PYTHON) flow/check_route.py --reports $(FLOW_DIR)/detail_route/reports --pending signoff/pending
+	$(PYTHON) flow/check_route.py --reports $(FLOW_DIR)/$(ROUTED_STAGE)/reports --pending signoff/pending
 
 # Prove the routed netlist equal to the RTL
 equiv-routed: route
-	$(MAKE) equiv EQUIV_STAGE=detail_route
+	$(MAKE) equiv EQUIV_STAGE=$(ROUTED_STAGE)
 
 # Shift through every chain of the routed netlist
 scan-routed: route
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/detail_route/$(DESIGN_NAME).v SCAN_DIR=build/scan/route
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).v SCAN_DIR=build/scan/route
 
 # Insertion delay and skew on extracted wires at every corner
 clock-routed: route
-	$(MAKE) clock-report CLOCK_REPORT_STAGE=detail_route
+	$(MAKE) clock-report CLOCK_REPORT_STAGE=$(ROUTED_STAGE)
 
 # Routed layout picture
-runs/routed.png: $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/detail_route/$(DESIGN_NAME).def PICTURE_FILE=$@ PICTURE_WIDTH=200 \
+runs/routed.png: $(ROUTED_DB) flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=200 \
 	    $(PICTURE_TOOL) flow/picture_routed.tcl
 
 # Everything that continuous integration runs

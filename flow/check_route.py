@@ -8,7 +8,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reports", required=True, help="reports folder of the detailed route stage")
+    parser.add_argument("--reports", required=True, help="reports folder of the last routed stage")
     parser.add_argument("--pending", required=True, help="the sign-off pending list")
     args = parser.parse_args()
 
@@ -32,21 +32,22 @@ def main():
     if violations and not routing_listed:
         failures.append(f"{violations} router violations, not in the pending list")
 
-    # Read the slack of every corner
-    corners = 0
+    # Read the slack of every scene, both modes at both corners
+    scenes = set()
     with open(f"{args.reports}/timing.rpt") as handle:
         for line in handle:
-            match = re.match(r"detail route: (\w+)\s+setup WNS\s+(-?[\d.]+) TNS\s+(-?[\d.]+)\s+hold WNS\s+(-?[\d.]+)", line)
+            match = re.match(r"(?:detail route|eco): (\w+)\s+setup WNS\s+(-?[\d.]+) TNS\s+(-?[\d.]+)\s+hold WNS\s+(-?[\d.]+)", line)
             if not match:
                 continue
-            corners += 1
+            scenes.add(match.group(1))
             corner, setup, _, hold = match.group(1), float(match.group(2)), match.group(3), float(match.group(4))
             print(f"route check: {corner} setup WNS {setup:.3f} hold WNS {hold:.3f} ns")
             for kind, value in (("setup", setup), ("hold", hold)):
                 if value < 0 and not slack_listed:
                     failures.append(f"negative {kind} slack {value:.3f} ns at {corner}, not in the pending list")
-    if corners < 2:
-        failures.append(f"timing report holds {corners} corners, expected slow and fast")
+    missing = {"slow", "fast", "shift_slow", "shift_fast"} - scenes
+    if missing:
+        failures.append(f"timing report lacks the scenes {', '.join(sorted(missing))}")
 
     for failure in failures:
         print("route check: FAIL", failure)

@@ -5,6 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_MASTER)
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/sram_clocks.tcl
+source [file dirname [info script]]/corner_parasitics.tcl
 
 # Read the views of this corner alone, then the layout
 read_lef $platform/lef/sg13g2_tech.lef
@@ -20,10 +21,12 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 if {[info exists ::env(CLOCK_REPORT_EXTRACT)] && $::env(CLOCK_REPORT_EXTRACT)} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    read_corner_parasitics [file rootname $::env(CLOCK_REPORT_FILE)]_parasitics $corner
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }
@@ -56,12 +59,18 @@ foreach clock [all_clocks] {
     set latest_pin ""
     set earliest_pin ""
     set inserted 0.0
+    set register_sum 0.0
+    set register_count 0
     foreach pin $pins {
         set late [get_property $pin arrival_max_rise]
         set inserted [expr {max($inserted, $late)}]
         set time [latency $pin]
         set full_name [get_full_name $pin]
         dict set sink_latency [string range $full_name 0 [string last / $full_name]-1] $time
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram} {
+            set register_sum [expr {$register_sum + $time}]
+            incr register_count
+        }
         if {$time > $latest} {
             set latest $time
             set latest_pin [get_full_name $pin]
@@ -75,6 +84,9 @@ foreach clock [all_clocks] {
     note [format "%s: %d sinks, insertion delay %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
         $name [llength $pins] $inserted $insertion_limit $skew $skew_limit]
     note "  earliest $earliest_pin at [format %.3f $earliest], latest $latest_pin at [format %.3f $latest]"
+    if {$register_count} {
+        note [format "  mean latency %.3f ns over %d registers" [expr {$register_sum / $register_count}] $register_count]
+    }
     if {$inserted > $insertion_limit} {
         note "FAIL $name insertion delay [format %.3f $inserted] ns over $insertion_limit ns"
         incr failures

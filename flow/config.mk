@@ -94,6 +94,11 @@ export ANTENNA_RATIO_MARGIN = 10
 # Fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Extraction: capacitance of the kit's nominal rules at each corner
+export CORNER_CAPACITANCE_SCALE = slow 1.12 typ 1.00 fast 0.88
+
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.1
+# After routing, hold is aimed 50 ps clear, since the routed repair extracts nominal wires at the fast corner
+export ROUTED_HOLD_SLACK_MARGIN = 0.05

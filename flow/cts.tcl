@@ -185,13 +185,13 @@ foreach entry $hangers {
         against [format %+.3f $higher] above"
 }
 
-# Count port budgets from the built tree
+# Count port budgets from the built tree, and time shift mode from here on
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_mode_constraints {func shift}
 estimate_parasitics -placement
 report_stage_timing $reports/before_repair "cts before repair"
 
-# Repair setup, then hold at the slow and fast corners
+# Repair setup, then hold in both modes at the slow and fast corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

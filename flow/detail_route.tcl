@@ -1,9 +1,11 @@
 # Detailed route and fill
 
 set ::clock_tree_built 1
+set ::timing_modes {func shift}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_report.tcl
 source [file dirname [info script]]/cell_counts.tcl
+source [file dirname [info script]]/corner_parasitics.tcl
 set reports $stage_dir/reports
 file mkdir $reports
 
@@ -42,6 +44,7 @@ if {[info exists ::env(EXTRACT_HOOK)]} {
 } else {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 }
+read_corner_parasitics $stage_dir/parasitics
 report_stage_timing $reports "detail route"
 report_design_area
 write_cell_counts $reports/cells.rpt

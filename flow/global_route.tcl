@@ -1,6 +1,7 @@
 # Global route
 
 set ::clock_tree_built 1
+set ::timing_modes {func shift}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_report.tcl
 source [file dirname [info script]]/cell_counts.tcl
@@ -21,7 +22,7 @@ repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
 global_connect
 
-# Repair timing on the routes at the slow and fast corners
+# Repair timing on the routes in both modes at the slow and fast corners
 estimate_parasitics -global_routing
 report_stage_timing $reports/before_repair "global route before repair"
 global_route -start_incremental

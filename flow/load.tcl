@@ -33,10 +33,34 @@ if {![info exists ::env(STAGE_INPUT_DB)]} {
     link_design $design
 }
 
-# Read the constraints and wire values
-set ::SIGNOFF_MODE func
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+# Read the constraints of each mode, with a scene for each corner
+# Stages before the clock tree time the functional mode alone; later ones also time shift mode, whose hold
+# paths through the scan chains need repair of their own.
+proc read_mode_constraints {modes} {
+    global corner_libs platform sram_dir sram
+    foreach mode $modes {
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+        if {$mode eq "func"} {
+            continue
+        }
+        set scenes [lmap scene [sta::scenes] { $scene name }]
+        foreach corner $::env(CORNERS) {
+            if {"${mode}_$corner" in $scenes} {
+                continue
+            }
+            lassign $corner_libs($corner) cells macro
+            define_scene ${mode}_$corner -mode $mode -liberty [list $platform/lib/$cells.lib $sram_dir/lib/${sram}_$macro.lib]
+        }
+    }
+    set ::SIGNOFF_MODE func
+    set_mode func
+}
+if {![info exists ::timing_modes]} {
+    set ::timing_modes func
+}
+read_mode_constraints $::timing_modes
+source [file dirname [info script]]/wire_rc.tcl
 if {[info exists ::env(STAGE_INPUT_DB)]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }

@@ -23,5 +23,9 @@ proc report_stage_timing {reports label} {
     report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format end -digits 3 > $reports/hold_paths.rpt
     report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
         -fields {fanout capacitance slew} -digits 3 >> $reports/hold_paths.rpt
+    if {"shift_fast" in [lmap scene [sta::scenes] { $scene name }]} {
+        report_checks -path_delay min -scenes shift_fast -group_path_count 20 -sort_by_slack -format end -digits 3 \
+            > $reports/shift_hold_paths.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 }

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/bonham_mpd.v"
-def = "build/flow/detail_route/bonham_mpd.def"
+def = "build/flow/eco/bonham_mpd.def"
 gds = "build/flow/gds/bonham_mpd.gds"
 
 [[macro]]
