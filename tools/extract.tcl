@@ -1,5 +1,5 @@
 # Extraction
 
-# Read the kit's extraction rules and extract for timing, which the layout tool takes from these rules alone
+# Read the kit's extraction rules and extract into the database, which the layout tool takes from these rules alone
 set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules

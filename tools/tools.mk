@@ -28,6 +28,12 @@ export LAYOUT_SETUP_HOOK := tools/layout_setup.tcl
 export REPAIR_DESIGN_HOOK := tools/repair_design.tcl
 export EXTRACT_HOOK := tools/extract.tcl
 export CLOCK_TREE_HOOK := tools/clock_tree.tcl
+export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+
+# The routed layout that every later step reads
+ROUTED_STAGE := eco
+ROUTED_DB := $(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).odb
+ROUTED_DEF := $(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).def
 
 # Rewrite a stamp only when the content of its inputs changes, so that make's dates follow content
 define write_stamp
@@ -58,7 +64,7 @@ $(NUMBERS): $(FLOW_DIR)/floorplan/numbers.sha256
 	    --tcl $@ --json $(FLOW_DIR)/floorplan/floorplan.json
 
 # Layout stages, each from the database of the one before
-LAYOUT_COMMON := flow/load.tcl flow/corners.tcl flow/cell_counts.tcl flow/timing_report.tcl flow/sram_clocks.tcl flow/config.mk $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
+LAYOUT_COMMON := flow/load.tcl flow/wire_rc.tcl flow/corner_parasitics.tcl flow/corners.tcl flow/cell_counts.tcl flow/timing_report.tcl flow/sram_clocks.tcl flow/config.mk $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
 
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha256: FORCE $(2)
@@ -84,6 +90,7 @@ $(eval $(call layout_stage,legalize,$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb $(REPA
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb $(CLOCK_TREE_HOOK),$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK),$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb))
 
 floorplan: $(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb
 
@@ -116,8 +123,8 @@ global-route: $(FLOW_DIR)/global_route/$(DESIGN_NAME).odb
 # Insertion delay and skew at each corner, one corner a session, on placed wires or, after routing, extracted ones
 CLOCK_REPORT_CORNERS := slow typ fast
 CLOCK_REPORT_STAGE ?= cts
-CLOCK_REPORT_EXTRACT := $(if $(filter detail_route,$(CLOCK_REPORT_STAGE)),1,0)
-clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN_NAME).odb flow/clock_report.tcl flow/corners.tcl flow/sram_clocks.tcl
+CLOCK_REPORT_EXTRACT := $(if $(filter detail_route eco,$(CLOCK_REPORT_STAGE)),1,0)
+clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN_NAME).odb flow/clock_report.tcl flow/wire_rc.tcl flow/corner_parasitics.tcl flow/corners.tcl flow/sram_clocks.tcl
 	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
 	    CLOCK_REPORT_DEF=$(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN_NAME).def CLOCK_REPORT_CORNER=$$corner \
 	    CLOCK_REPORT_EXTRACT=$(CLOCK_REPORT_EXTRACT) CLOCK_REPORT_FILE=$(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/reports/clock_$$corner.rpt \
@@ -138,14 +145,14 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE)/$(DESIGN_NAME).v $(NETLIST)
 	    bash tools/equivalence.sh $< $(FLOW_DIR)/equiv_$(EQUIV_STAGE)
 
 # Detailed route and fill
-route: $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb
+route: $(ROUTED_DB)
 
 # GDS merged in KLayout with the kit's cell layouts and the SRAM's
 GDS_PYTHON ?= $(PYTHON_EXE)
 GDS_FILE := $(FLOW_DIR)/gds/$(DESIGN_NAME).gds
-$(GDS_FILE): $(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb flow/merge_gds.py
+$(GDS_FILE): $(ROUTED_DB) flow/merge_gds.py
 	@mkdir -p $(@D)
-	$(GDS_PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/detail_route/$(DESIGN_NAME).def \
+	$(GDS_PYTHON) flow/merge_gds.py --def $(ROUTED_DEF) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_FILES) --map $(PLATFORM_DIR)/sg13g2.map \
 	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds --top $(DESIGN_NAME) --out $@
 
