@@ -65,3 +65,46 @@ reason = "the read data is held while ack is high and taken on the fabric side o
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a slave of single transfers treats SEQ like NONSEQ, and no register has writable bits above bit 15"
+
+# Faults of the project's own checks, each planted in a copy
+
+# Floorplan and scan rules: two east timestamp pins exchanged
+[[fault]]
+name = "floorplan_swapped_twins"
+build = "python3 tests/cases/faults/floorplan_swapped_twins.py build/flow/legalize/bonham_mpd.def"
+command = "python3 flow/check_floorplan.py --settings flow/config.mk --def build/flow/legalize/bonham_mpd.def --netlist build/flow/synth/bonham_mpd.v --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+says = "and ts_out[7] at y"
+needs = ["build/flow/legalize/bonham_mpd.def", "build/flow/synth/bonham_mpd.v"]
+
+# Supply connection: the SRAMs' array supply left off VDD
+[[fault]]
+name = "supply_array_pin"
+build = "python3 tests/cases/faults/supply_array_pin.py build/flow/legalize/bonham_mpd.def"
+command = "env PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2 SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram SRAM_MASTER=RM_IHPSG13_1P_256x32_c2_bm_bist SUPPLY_DEF=build/flow/legalize/bonham_mpd.def openroad -no_init -no_splash -threads 4 -exit flow/check_supply.tcl"
+says = "VDDARRAY! is not on VDD"
+needs = ["build/flow/legalize/bonham_mpd.def"]
+
+# Route gate: shift-mode hold left unrepaired
+[[fault]]
+name = "route_shift_hold"
+build = "python3 tests/cases/faults/route_shift_hold.py build/flow/eco/reports/timing.rpt"
+command = "python3 flow/check_route.py --reports build/flow/eco/reports --pending signoff/pending"
+says = "negative hold slack -0.084 ns at shift_fast"
+
+# Clock report: an SRAM clock buffer swapped for a delay cell
+# make's -o marks the routed database as old, so nothing before the report is remade. The report reads the DEF.
+[[fault]]
+name = "clock_sram_delay"
+build = "python3 tests/cases/faults/clock_sram_delay.py build/flow/eco/bonham_mpd.def"
+command = "make -o build/flow/eco/bonham_mpd.odb clock-report CLOCK_REPORT_STAGE=eco CLOCK_REPORT_CORNERS=slow THREADS=4"
+says = "FAIL g_history[3].u_history.u_sram.u_macro clock offset"
+needs = ["build/flow/eco/bonham_mpd.def"]
+
+# Scan shift: one flop's scan enable tied low
+# scan-shift has no prerequisites, so make runs only the trace and the simulation.
+[[fault]]
+name = "scan_held_enable"
+build = "python3 tests/cases/faults/scan_held_enable.py build/flow/eco/bonham_mpd.v"
+command = "make scan-shift SCAN_NETLIST=build/flow/eco/bonham_mpd.v SCAN_DIR=build/scan/fault"
+says = "scan: 1 chains failed"
+needs = ["build/flow/eco/bonham_mpd.v"]
