@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+INPUT_CHECKS = {"setup": min, "max_delay": min, "hold": max, "min_delay": max}
+OUTPUT_CHECKS = {"max": max, "min": min}
+
 
 def read_ports(netlist, top):
     ports = []
@@ -30,6 +33,51 @@ def read_ports(netlist, top):
     return ports
 
 
+def port_bits(ports):
+    bits = {}
+    for direction, width, name in ports:
+        if not width:
+            bits[name] = direction
+            continue
+        high, low = (int(number) for number in width.strip("[]").split(":"))
+        for index in range(min(high, low), max(high, low) + 1):
+            bits[f"{name}[{index}]"] = direction
+    return bits
+
+
+def read_model_pins(lib):
+    """Pins of the model's cell and their directions, and the lines that could not be read"""
+    pins = {}
+    unparsed = []
+    pin = None
+    for number, line in enumerate(Path(lib).read_text().splitlines(), 1):
+        stripped = line.strip()
+        if re.match(r"(pin|bus)\b", stripped):
+            found = re.fullmatch(r'(pin|bus)\s*\(\s*"?([\w$\[\]]+)"?\s*\)\s*\{', stripped)
+            if not found:
+                unparsed.append(f"{lib}:{number}: {stripped}")
+                continue
+            pin = found.group(2) if found.group(1) == "pin" else None
+            continue
+        found = re.fullmatch(r"direction\s*:\s*(\w+)\s*;", stripped)
+        if found and pin is not None and pin not in pins:
+            pins[pin] = found.group(1)
+    return pins, unparsed
+
+
+def compare_pins(label, netlist_bits, lib):
+    pins, unparsed = read_model_pins(lib)
+    failures = [f"{label}: unparsed line {line}" for line in unparsed]
+    for name, direction in sorted(netlist_bits.items()):
+        if name not in pins:
+            failures.append(f"{label}: port {name} is missing from {lib}")
+        elif pins[name] != direction:
+            failures.append(f"{label}: port {name} is {pins[name]} in {lib}, {direction} in the netlist")
+    for name in sorted(set(pins) - set(netlist_bits)):
+        failures.append(f"{label}: pin {name} of {lib} is no port of the netlist")
+    return failures
+
+
 def write_wrapper(ports, top, path):
     lines = [f"module {top}_model_top ({', '.join(name for _, _, name in ports)});"]
     for direction, width, name in ports:
@@ -46,39 +94,64 @@ def run_session(command, script, label, environment, log):
         result = subprocess.run(shlex.split(command) + [script], env={**os.environ, **environment},
                                 stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        sys.exit(f"check views: {label} failed with exit {result.returncode}, see {log}")
+        return [f"{label} failed with exit {result.returncode}, see {log}"]
+
+    # Fail on a constraint that the timer could not apply
+    sdc = re.escape(Path(environment["PORT_TIMING_SDC"]).name)
+    return [f"{label}: constraint not applied, {line.strip()}" for line in Path(log).read_text().splitlines()
+            if re.match(rf"(Warning|Error)\b.*\b{sdc} line \d+", line)]
 
 
-def read_table(path):
+def read_table(label, path):
+    """Worst value of each port check, and the lines that could not be read"""
     table = {}
-    for line in Path(path).read_text().splitlines():
-        port, clock, check, edge, value = line.split("\t")
+    failures = []
+    if not Path(path).is_file():
+        return table, [f"{label}: no table {path}"]
+    rows = 0
+    total = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) == 2 and fields[0] == "rows" and fields[1].isdigit() and total is None:
+            total = int(fields[1])
+            continue
+        try:
+            port, clock, check, edge, value = fields
+            value = float(value)
+            worst = {**INPUT_CHECKS, **OUTPUT_CHECKS}[check]
+        except (ValueError, KeyError):
+            failures.append(f"{label}: unparsed line {path}:{number}: {line}")
+            continue
+        if edge not in ("rise", "fall") or total is not None:
+            failures.append(f"{label}: unparsed line {path}:{number}: {line}")
+            continue
         key = (port, clock, check, edge)
-        value = float(value)
-        # Keep the bound that the model must hold: the latest setup, hold and delay, the earliest min delay
-        table[key] = min(table[key], value) if key in table and check == "min" else max(table.get(key, value), value)
-    return table
+        table[key] = worst(table[key], value) if key in table else value
+        rows += 1
+    if total != rows:
+        failures.append(f"{label}: {path} holds {rows} rows but ends with {'no count' if total is None else total}")
+    return table, failures
 
 
-def compare(corner, flat, model, limit_ns):
+def compare(label, flat, model, limit_ns):
     failures = []
 
     # Fail on a check that only one side times
     for key in sorted(set(flat) - set(model)):
-        failures.append(f"{corner}: {' '.join(key)} is timed flat ({flat[key]:.3f} ns) but not in the model")
+        failures.append(f"{label}: {' '.join(key)} is timed flat ({flat[key]:.3f} ns) but not in the model")
     for key in sorted(set(model) - set(flat)):
-        failures.append(f"{corner}: {' '.join(key)} is timed in the model ({model[key]:.3f} ns) but not flat")
+        failures.append(f"{label}: {' '.join(key)} is timed in the model ({model[key]:.3f} ns) but not flat")
 
     # Fail on a check that differs by more than the limit
     shared = sorted(set(flat) & set(model))
     if not shared:
-        failures.append(f"{corner}: no port timing to compare")
+        failures.append(f"{label}: no port timing to compare")
         return failures, None
     worst = max(shared, key=lambda key: abs(model[key] - flat[key]))
     for key in shared:
         difference = model[key] - flat[key]
         if abs(difference) > limit_ns:
-            failures.append(f"{corner}: {' '.join(key)} model {model[key]:.3f} flat {flat[key]:.3f} ns, "
+            failures.append(f"{label}: {' '.join(key)} model {model[key]:.3f} flat {flat[key]:.3f} ns, "
                             f"off by {difference * 1000:+.0f} ps")
     return failures, (worst, flat[worst], model[worst], len(shared))
 
@@ -88,10 +161,12 @@ def main():
     parser.add_argument("--sta", required=True, help="timing command that takes a Tcl script")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--views", required=True, help="folder of DESIGN_CORNER.lib and .spef")
+    parser.add_argument("--sdc", action="append", required=True, metavar="MODE=SDC",
+                        help="constraints of a mode, read for the model and the flat netlist alike")
+    parser.add_argument("--views", required=True, help="folder of DESIGN_MODE_CORNER.lib and DESIGN_CORNER.spef")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
-    parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
+    parser.add_argument("--model", action="append", default=[], metavar="MODE_CORNER=LIB",
                         help="timing model to check in place of the one in --views")
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit-ps", type=float, default=100.0)
@@ -101,42 +176,63 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     script = str(Path(__file__).with_name("port_timing.tcl"))
+    sdc_files = dict(entry.split("=", 1) for entry in args.sdc)
     models = dict(entry.split("=", 1) for entry in args.model)
+    ports = read_ports(args.netlist, args.top)
+    bits = port_bits(ports)
     wrapper = work / f"{args.top}_model_top.v"
-    write_wrapper(read_ports(args.netlist, args.top), args.top, wrapper)
+    write_wrapper(ports, args.top, wrapper)
+    print(f"check views: {len(bits)} port bits of {args.top} in {args.netlist}", flush=True)
 
     failures = []
     summary = []
-    for corner in args.corners:
-        spef = Path(args.views) / f"{args.top}_{corner}.spef"
-        model_lib = models.get(corner, str(Path(args.views) / f"{args.top}_{corner}.lib"))
-        common = {"PORT_TIMING_CORNER": corner, "PORT_TIMING_SDC": args.sdc}
+    for mode in args.modes:
+        for corner in args.corners:
+            label = f"{mode} {corner}"
+            spef = Path(args.views) / f"{args.top}_{corner}.spef"
+            model_lib = models.get(f"{mode}_{corner}", str(Path(args.views) / f"{args.top}_{mode}_{corner}.lib"))
+            sdc = sdc_files.get(mode)
 
-        # Time the routed netlist on its wires
-        flat_table = work / f"flat_{corner}.tsv"
-        run_session(args.sta, script, f"{corner} flat timing on {spef}",
-                    {**common, "PORT_TIMING_NETLIST": args.netlist, "PORT_TIMING_TOP": args.top,
-                     "PORT_TIMING_SPEF": str(spef), "PORT_TIMING_TABLE": str(flat_table)},
-                    work / f"flat_{corner}.log")
+            # Fail on a missing input before timing anything
+            missing = [str(name) for name in (model_lib, spef, sdc) if name is None or not Path(name).is_file()]
+            if missing:
+                failures += [f"{label}: missing {name}" for name in missing]
+                continue
 
-        # Time the model in a wrapper with the same constraints
-        model_table = work / f"model_{corner}.tsv"
-        run_session(args.sta, script, f"{corner} model timing of {model_lib}",
-                    {**common, "PORT_TIMING_NETLIST": str(wrapper), "PORT_TIMING_TOP": f"{args.top}_model_top",
-                     "PORT_TIMING_MODEL": model_lib, "PORT_TIMING_TABLE": str(model_table)},
-                    work / f"model_{corner}.log")
+            # Hold the model's pins to the netlist's ports
+            failures += compare_pins(label, bits, model_lib)
 
-        # Compare each port's checks and delays
-        corner_failures, worst = compare(corner, read_table(flat_table), read_table(model_table), args.limit_ps / 1000)
-        failures += corner_failures
-        if worst:
-            key, flat, model, count = worst
-            line = (f"{corner}: {count} port checks, worst {' '.join(key)} model {model:.3f} flat {flat:.3f} ns, "
-                    f"off by {(model - flat) * 1000:+.0f} ps")
-            summary.append(line)
-            print(f"check views: {line}", flush=True)
+            # Time the routed netlist on its wires
+            common = {"PORT_TIMING_MODE": mode, "PORT_TIMING_CORNER": corner, "PORT_TIMING_SDC": sdc}
+            flat_table = work / f"flat_{mode}_{corner}.tsv"
+            flat_table.unlink(missing_ok=True)
+            failures += run_session(args.sta, script, f"{label} flat timing on {spef}",
+                                    {**common, "PORT_TIMING_NETLIST": args.netlist, "PORT_TIMING_TOP": args.top,
+                                     "PORT_TIMING_SPEF": str(spef), "PORT_TIMING_TABLE": str(flat_table)},
+                                    work / f"flat_{mode}_{corner}.log")
 
-    # Report the misses, then the worst port of each corner
+            # Time the model in a wrapper with the same constraints
+            model_table = work / f"model_{mode}_{corner}.tsv"
+            model_table.unlink(missing_ok=True)
+            failures += run_session(args.sta, script, f"{label} model timing of {model_lib}",
+                                    {**common, "PORT_TIMING_NETLIST": str(wrapper), "PORT_TIMING_TOP": f"{args.top}_model_top",
+                                     "PORT_TIMING_MODEL": model_lib, "PORT_TIMING_TABLE": str(model_table)},
+                                    work / f"model_{mode}_{corner}.log")
+
+            # Compare each port's checks and delays
+            flat, flat_failures = read_table(f"{label} flat", flat_table)
+            model, model_failures = read_table(f"{label} model", model_table)
+            failures += flat_failures + model_failures
+            corner_failures, worst = compare(label, flat, model, args.limit_ps / 1000)
+            failures += corner_failures
+            if worst:
+                key, flat_value, model_value, count = worst
+                line = (f"{label}: {count} port checks, worst {' '.join(key)} model {model_value:.3f} "
+                        f"flat {flat_value:.3f} ns, off by {(model_value - flat_value) * 1000:+.0f} ps")
+                summary.append(line)
+                print(f"check views: {line}", flush=True)
+
+    # Report the misses, then the worst port of each mode and corner
     for line in failures:
         print(f"check views: FAIL {line}")
     print("check views: " + ("FAIL" if failures else "PASS") + f", limit {args.limit_ps:.0f} ps")
