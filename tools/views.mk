@@ -36,6 +36,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEWS_WORK)/i
 	    CORNERS=typ VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=func VIEWS_PART=abstract \
 	    $(VIEWS_TOOL) -log $(VIEWS_WORK)/abstract/log flow/views.tcl
 	@test -s $(VIEWS_DIR)/$(DESIGN_NAME).lef && test -s $(VIEWS_DIR)/$(DESIGN_NAME).v
+	sed -i '1s|^# generated-by: .*|# Abstract of the routed $(DESIGN_NAME), written by make views|' $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
 # Parasitics, one corner a session
 define views_parasitics
@@ -59,6 +60,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_D
 	    CORNERS=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_PART=model \
 	    $(VIEWS_TOOL) -log $(VIEWS_WORK)/$(1)_$(2)/log flow/views.tcl
 	@test -s $$@
+	sed -i '1s|^/\* generated-by: .* \*/$$$$|/* Timing model of the routed $(DESIGN_NAME), $(1) mode, $(2) corner, written by make views */|' $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 
