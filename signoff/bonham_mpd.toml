@@ -108,3 +108,33 @@ build = "python3 tests/cases/faults/scan_held_enable.py build/flow/eco/bonham_mp
 command = "make scan-shift SCAN_NETLIST=build/flow/eco/bonham_mpd.v SCAN_DIR=build/scan/fault"
 says = "scan: 1 chains failed"
 needs = ["build/flow/eco/bonham_mpd.v"]
+
+# LEF pin rules: one east timestamp pin moved off its west twin
+[[fault]]
+name = "lef_moved_twin"
+build = "python3 tests/cases/faults/lef_moved_twin.py build/views/bonham_mpd.lef"
+command = "python3 flow/check_lef.py build/views/bonham_mpd.lef"
+says = "FAIL ts_out[5] spans y"
+
+# View port timing: one input's setup raised in the slow functional model
+# check-views-built has no prerequisites, so make rebuilds nothing in the copied tree.
+[[fault]]
+name = "views_late_setup"
+build = "python3 tests/cases/faults/views_late_setup.py build/views/bonham_mpd_func_slow.lib"
+command = "make check-views-built VIEWS_MODES=func VIEWS_CORNERS=slow"
+says = "FAIL func slow: ts_in[5] core_clk setup"
+needs = ["build/views/bonham_mpd_func_slow.lib", "build/views/bonham_mpd_slow.spef", "build/views/bonham_mpd.v"]
+release = true
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/bonham_mpd.lef"
+built = "build/views/bonham_mpd.lef"
+
+[[rebuilt]]
+committed = "views/bonham_mpd_*.lib"
+built = "build/views/bonham_mpd_*.lib"
+
+[[rebuilt]]
+committed = "views/bonham_mpd_*.sdc"
+built = "build/views/bonham_mpd_*.sdc"
