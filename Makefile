@@ -59,6 +59,7 @@ runs/routed.png: $(ROUTED_DB) flow/picture_routed.tcl
 # Everything that continuous integration runs
 ci: check-cases bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef
 
-# Whole sign-off and the project's own checks
+# Whole sign-off and the project's own checks; SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: gds views check-views check-lef runs/routed.png check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/bonham_mpd
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/bonham_mpd

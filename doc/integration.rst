@@ -10,11 +10,10 @@ row's time from the west end. The function is in the BONHAM-MPD
 specification, and the ports and registers are in the BONHAM-MPD interface
 specification.
 
-The figures here come from the previous layout, the routed layout of commit
-c2a1eda, recorded in the run records "Placement to routed layout at 4
-channels" and "First whole sign-off". The pin and scan figures were checked
-again on the layout rebuilt after it and are unchanged, because the pins are
-placed from the floorplan settings alone.
+The figures here come from the closed layout, the routed repair stage of
+commit a682538, and its whole sign-off run (run records "Whole sign-off of
+the closed layout" and "Worst paths of the closed layout"). The pins are placed from the floorplan settings alone, so
+their offsets are the same in every layout built from this floorplan.
 
 The row
 -------
@@ -157,28 +156,32 @@ shift    25 MHz (40 ns)         25 MHz (40 ns)        1          1
 =======  =====================  ====================  =========  =========
 
 Your tree must balance against the macro's own ``core_clk`` insertion delay.
-The figures below are the project's clock report on extracted wires of the
-previous layout, over its 14,876 sinks (14,870 core registers and the six
-SRAM clock pins). Insertion is the latest arrival over the sinks, and skew
-the spread of their arrivals.
+The figures below are for the closed layout (commit a682538, routed repair
+stage), with the SDC's ``sg13g2_buf_8`` driving the pin and 5% OCV. The mean
+latency is the mean over the 14,870 core registers of the arrival midway
+between early and late, which is also where the port budgets count from. The
+latest arrival and the skew run over all 14,876 sinks, the six SRAM clock
+pins included; those are placed up to 0.24 ns ahead of their capture
+registers on purpose.
 
-=======  ==========================================  ===============================
-Corner   Insertion delay, previous layout (ns)       Skew, previous layout (ns)
-=======  ==========================================  ===============================
-slow     1.528                                       0.337
-typ      0.969                                       0.214
-fast     0.663                                       0.141
-=======  ==========================================  ===============================
+=======  =============  ===============  ==========  ===============================
+Corner   Mean latency   Latest arrival   Skew        Liberty clock tree path
+         (ns)           (ns)             (ns)        (min / max at zero slew, ns)
+=======  =============  ===============  ==========  ===============================
+slow     1.947          2.164            0.265       1.719 / 1.993
+typ      1.229          1.363            0.152       1.107 / 1.259
+fast     0.827          0.924            0.098       0.763 / 0.861
+=======  =============  ===============  ==========  ===============================
 
-Note that the layout tool's
-extraction of that layout read the cut layers' resistance low, and the
-sign-off's own extraction gave a mean clock arrival of 1.891 ns at the slow
-corner (run record "First whole sign-off"). The specification allows at most
-3.0 ns of insertion delay and 0.6 ns of skew at every corner.
+The first three columns are the project's clock report (``make
+clock-report``), whose mean latency equals the sign-off's figure at each
+corner. The last column is the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of the ``func`` models on the ``core_clk``
+pin. The specification allows at most 3.0 ns of insertion delay and 0.6 ns
+of skew at every corner.
 
-``hclk`` reaches 89 registers. The same report gives an insertion delay of
-0.270, 0.171 and 0.117 ns at the slow, typical and fast corners, with a skew
-of at most 0.010 ns (previous layout).
+``hclk`` reaches 89 registers, with a mean latency of 0.299, 0.193 and
+0.133 ns at the slow, typical and fast corners and a skew of at most 0.004 ns.
 
 Resets
 ------
@@ -231,8 +234,7 @@ Scan
 Every register is a scan register, on 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by placement. No chain inverts its data, mixes
 clocks or ends on a synchronizer's first stage. The lengths below were
-traced in the routed netlist of the previous layout by the project's scan
-shift script, and are the same in the rebuilt layout.
+traced in the routed netlist by the project's scan shift script.
 
 ==============  =============  ===========
 Chains          Clock          Flops each
@@ -274,15 +276,15 @@ The specification allows 3% static drop on each rail, and the drops of the
 macro and the chip add. The macro takes 0.5% (6 mV at 1.2 V) and the chip
 2.5% (30 mV), counted from the chip's supply to the macro's stripes. The
 chip's share includes the stripes between its straps. Sign-off measured
-0.14% (1.7 mV) inside the macro at the typical corner and the workload
-power (previous layout), so the macro's share is more than three times its
-measured drop.
+0.10% (1.17 mV) inside the macro at the typical corner and the workload
+power, with every stripe fed as an ideal supply, so the macro's share is
+about five times its measured drop.
 
-The macro draws 130.1 mW at the typical corner (23.1 mW of it in the clock),
-at the power of the testbench's sustained workload run, which delivers the
-rated input of 4 beats in 15 clocks (previous layout, run record "First
-whole sign-off"). Glitch power is left out of that figure. Six instances at
-that load draw about 781 mW.
+The macro draws 131.2 mW at the typical corner (24.0 mW of it in the clock
+and 8.8 mW in the SRAMs), at the activity of the testbench's sustained
+workload run, which delivers the rated input of 4 beats in 15 clocks (run
+record "Whole sign-off of the closed layout"). Glitch power is left out of
+that figure. Six instances at that load draw about 787 mW.
 
 Keep-outs and routing over the macro
 ------------------------------------

@@ -89,3 +89,36 @@ or the placed design area.
      - 0
      - 3,368,809 (die)
      - ``routed_4ch.rst``
+   * - flow rebuilt, LEF via resistance, both modes
+     - 40367a4
+     - 4
+     - detailed route
+     - +0.132 (flow), +0.224 (sign-off)
+     - 0
+     - -0.007 (flow), -0.0055 (sign-off), fast
+     - 0 (one gcell edge over the derated capacity)
+     - 0
+     - 3,368,809 (die)
+     - ``closure_correlation.rst``
+   * - routed repair
+     - a682538
+     - 4
+     - routed repair, fill, GDS
+     - +0.132 (flow), +0.224 (sign-off)
+     - 0
+     - +0.049 (flow), +0.046 (sign-off), fast
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``closure_correlation.rst``, ``worst_paths.rst``
+   * - whole sign-off, recorded
+     - a682538
+     - 4
+     - sign-off, SIGNOFF PASS
+     - +0.224
+     - 0
+     - +0.046 (fast, both modes)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``signoff_closed.rst``
