@@ -319,7 +319,24 @@ View                                             Use
 ``views/bonham_mpd_{func,shift}.sdc``            The macro's constraints in each mode, which state the budgets the models assume.
 ===============================================  ==========================================================
 
-The Liberty models carry the core clock's insertion delay in their arcs.
-Setup and hold of each input and the delay of each output are given from
-the ``core_clk`` pin, so they include the macro's own tree, and your timer
-needs no clock latency for the macro's registers.
+The Liberty models carry the core clock's insertion delay in three places.
+The setup and hold arcs of each input are set against the ``core_clk`` pin
+with the delay inside them, the clock to output arcs include it (``ts_out[5]``
+rises 2.53 ns after the edge at the pin in the slow ``func`` model, at the
+smallest slew and load of its table), and the
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the clock pins
+give it explicitly (see Clocks). Your timer therefore needs no clock latency
+for the macro's registers. Time the models with the same 5% early and late
+derates as the hand-off SDCs, because the derates are folded into the setup
+and hold tables but not into the clock to output tables.
+
+The hand-off SDCs give each port budget as a plain number against the edge
+at the macro's clock pin, where the implementation counted it from the mean
+clock arrival at the registers. At the chip, count a budget from the edge at
+the macro's ``core_clk`` pin plus the mean latency of the table in Clocks.
+Timed with a hand-off SDC alone, an input's hold and an output's setup read
+about that latency worse than at sign-off, and an input's setup and an
+output's hold that much better.
+
+The netlist leaves out the fill cells, which have no pins. The kit needs no
+tap cells, so there are none.
