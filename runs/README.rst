@@ -122,3 +122,14 @@ or the placed design area.
      - 0
      - 3,368,809 (die)
      - ``signoff_closed.rst``
+   * - release 1.0, clean clone
+     - 19a5983
+     - 4
+     - sign-off with release bars, SIGNOFF PASS
+     - +0.224
+     - 0
+     - +0.046 (fast, both modes)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``release_1.0.rst``
