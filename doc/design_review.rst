@@ -99,16 +99,23 @@ and DR-20 from writing the specification.
      - medium
      - Each ``A_CLK`` within 0.1 ns of its capture registers, or ahead by at
        most 0.3 ns; capture registers at the pins.
-     - The clock report on the routed, extracted layout: every SRAM clock
-       lies 0.165 ns ahead to 0.024 ns behind its capture registers at
-       every corner (run record "Placement to routed layout at 4 channels").
+     - The clock report on the closed layout (a682538), on extracted wires
+       scaled to each corner: every SRAM clock lies at most 0.237 ns ahead
+       and 0.063 ns behind its capture registers at the slow corner, and
+       nearer at typical and fast. Sign-off gives the SRAM read paths at
+       least 0.225 ns of setup slack. The capture registers of
+       ``history[1]`` sit four inverters from the read pins rather than at
+       them (run records "Flow against sign-off timing" and "Worst paths of
+       the closed layout").
    * - DR-12
      - Hold padding at the SRAM inputs and port registers was not budgeted.
      - medium
      - One or two delay cells per SRAM input and port input bit, about 1,000
        cells, counted in the size and channel area.
-     - Hold repair added 356 delay cells; routed hold is met by 0.082 ns at
-       the fast corner (run record "Placement to routed layout at 4 channels").
+     - The flow placed 412 delay cells before routing, and the routed repair 69
+       buffers and one more; sign-off's hold slack is +0.046 ns at the fast
+       corner in both modes, at an SRAM input (run records "Flow against
+       sign-off timing" and "Whole sign-off of the closed layout").
    * - DR-13
      - At 4 channels the filter needs as many products a clock, and the
        bands' through traffic was undercounted.
