@@ -1,7 +1,7 @@
 # Four-state simulation
 
 FOUR_STATE_SIM := poppy sim
-FOUR_STATE_DIR := build/xsim
+FOUR_STATE_DIR := $(BUILD_DIR)/xsim
 FOUR_STATE_RUNS := core_reset fabric_reset
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -30,7 +30,7 @@ xsim: $(FOUR_STATE_DIR)/files.f
 
 # Scan shift simulation
 SCAN_NETLIST ?= $(FLOW_DIR)/legalize/$(DESIGN_NAME).v
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD_DIR)/scan
 SCAN_SIM := poppy sim --threads 4
 SCAN_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

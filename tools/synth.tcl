@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set sram $::env(SRAM_MASTER)
 file mkdir $out
-puts "synthesis: $top with CHANNELS=$::env(CHANNELS) into $out"
+puts "synthesis: $top into $out"
 
 # Pin the thread count
 set_thread_count $::env(THREADS)
@@ -36,8 +36,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
 
-# Read the RTL
-read_slang -top $top -G CHANNELS=$::env(CHANNELS) {*}$::env(RTL_FILES)
+# Read the RTL, with the channel count where the top takes it as a parameter
+set parameters {}
+if {$::env(CHANNELS) ne ""} {
+    lappend parameters -G CHANNELS=$::env(CHANNELS)
+}
+read_slang -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 # Read the functional constraints
 set ::SIGNOFF_MODE func

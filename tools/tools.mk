@@ -2,6 +2,20 @@
 
 include flow/config.mk
 
+# Level: the released 4-channel macro, or a derivative whose settings replace some of flow/config.mk
+LEVEL ?= bonham_mpd
+BUILD_DIR := build
+FLOW_DIR := build/flow
+VIEWS_DIR := build/views
+PLACED_PICTURE := runs/placed.png
+ROUTED_PICTURE := runs/routed.png
+SETTINGS_FILES := flow/config.mk
+CHANNELS ?= 4
+DESIGN_JSON ?= design.json
+ifneq ($(LEVEL),bonham_mpd)
+include flow/$(LEVEL).mk
+endif
+
 # Tools
 THREADS ?= 8
 SYNTH_TOOL := gatesyn
@@ -13,10 +27,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 # Design
-FLOW_DIR := build/flow
-CHANNELS ?= 4
 SDC_FILE := constraints/bonham_mpd.sdc
-DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
 NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).v
@@ -96,7 +107,7 @@ floorplan: $(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb
 
 place: $(FLOW_DIR)/global_place/$(DESIGN_NAME).odb
 
-placed: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb check-floorplan runs/placed.png
+placed: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb check-floorplan $(PLACED_PICTURE)
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb
@@ -104,12 +115,12 @@ check-floorplan: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb
 	    --netlist $(NETLIST) --lef $(LEF_FILES)
 
 # Layout picture
-runs/placed.png: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb flow/picture.tcl
+$(PLACED_PICTURE): $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/legalize/$(DESIGN_NAME).def PICTURE_FILE=$@ PICTURE_WIDTH=360 \
 	    $(PICTURE_TOOL) flow/picture.tcl
 
-picture: runs/placed.png
+picture: $(PLACED_PICTURE)
 
 # Clock tree
 cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).odb

@@ -3,7 +3,6 @@
 VIEWS_THREADS ?= 4
 VIEWS_TOOL := laypnr -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_CHECK_TOOL := sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
-VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_KEPT := views
 VIEWS_MODES := func shift
