@@ -3,13 +3,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/bonham_mpd.toml
 
 include tools/tools.mk
+CONFIG := signoff/$(DESIGN_NAME).toml
 include tools/sim.mk
 include tools/views.mk
 
-.PHONY: all cases check-cases bench early check-supply check-route equiv-routed scan-routed clock-routed ci signoff
+.PHONY: all cases check-cases bench early check-supply check-route equiv-routed scan-routed clock-routed ci signoff level-ci level-signoff
 
 all: placed
 
@@ -24,11 +24,11 @@ check-cases:
 
 # Run the testbench through the sign-off command
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench
 
 # Check constraints on the placed design
 early: placed
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/legalize/$(DESIGN_NAME).def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/legalize/$(DESIGN_NAME).def --out $(BUILD_DIR)/signoff/early
 
 # Every supply pin on its net, and each grid connected
 check-supply: placed
@@ -45,21 +45,30 @@ equiv-routed: route
 
 # Shift through every chain of the routed netlist
 scan-routed: route
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).v SCAN_DIR=build/scan/route
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).v SCAN_DIR=$(BUILD_DIR)/scan/route
 
 # Insertion delay and skew on extracted wires at every corner
 clock-routed: route
 	$(MAKE) clock-report CLOCK_REPORT_STAGE=$(ROUTED_STAGE)
 
 # Routed layout picture
-runs/routed.png: $(ROUTED_DB) flow/picture_routed.tcl
+$(ROUTED_PICTURE): $(ROUTED_DB) flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=200 \
 	    $(PICTURE_TOOL) flow/picture_routed.tcl
 
+# Levels that continuous integration and sign-off build, one after the other
+LEVELS := bonham_mpd
+
 # Everything that continuous integration runs
-ci: check-cases bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef
+ci: check-cases
+	@for level in $(LEVELS); do echo "ci: level $$level"; $(MAKE) level-ci LEVEL=$$level || exit 1; done
+
+level-ci: bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef
 
 # Whole sign-off and the project's own checks; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: gds views check-views check-lef runs/routed.png check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/bonham_mpd
+signoff:
+	@for level in $(LEVELS); do echo "signoff: level $$level"; $(MAKE) level-signoff LEVEL=$$level || exit 1; done
+
+level-signoff: gds views check-views check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
