@@ -94,7 +94,8 @@ $(eval $(call layout_stage,scan,$(FLOW_DIR)/pins/$(DESIGN_NAME).odb,$(FLOW_DIR)/
 $(eval $(call layout_stage,clock_gates,$(FLOW_DIR)/scan/$(DESIGN_NAME).odb,$(FLOW_DIR)/scan/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,grid,$(FLOW_DIR)/clock_gates/$(DESIGN_NAME).odb,$(FLOW_DIR)/clock_gates/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,port_registers,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb))
-$(eval $(call layout_stage,global_place,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,capture_registers,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,global_place,$(FLOW_DIR)/capture_registers/$(DESIGN_NAME).odb,$(FLOW_DIR)/capture_registers/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,stitch,$(FLOW_DIR)/global_place/$(DESIGN_NAME).odb,$(FLOW_DIR)/global_place/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,legalize,$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb $(REPAIR_DESIGN_HOOK),$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb))
 
@@ -103,7 +104,7 @@ $(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb,$(FLO
 $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK),$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb))
 
-floorplan: $(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb
+floorplan: $(FLOW_DIR)/capture_registers/$(DESIGN_NAME).odb
 
 place: $(FLOW_DIR)/global_place/$(DESIGN_NAME).odb
 
