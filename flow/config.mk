@@ -41,6 +41,11 @@ export PIN_PITCH_EDGES = 1.92
 export PORT_REGISTER_DEPTH = 100
 export PORT_REGISTER_INSET = 9.6
 
+# Capture registers: how many rows beyond an SRAM's keep-out, on its pin edge, hold the registers of its read data,
+# and how far from its pin each may lie, the width of the pin channel
+export CAPTURE_REGISTER_ROWS = 3
+export CAPTURE_REGISTER_REACH = 40
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
