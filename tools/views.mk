@@ -14,7 +14,7 @@ VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(c
 VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .gds) $(VIEWS_SDCS) $(VIEWS_SPEFS) $(VIEWS_LIBS)
 
-.PHONY: views check-views check-views-built check-lef views-commit
+.PHONY: views check-views check-views-built check-views-signoff check-views-signoff-built check-lef views-commit views-sums check-sums
 
 views: $(VIEWS_FILES)
 
@@ -73,15 +73,54 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
 	cp $< $@
 
 # Port timing of each model against flat timing of the routed netlist on its wires, in each mode and corner
-VIEWS_CHECK := $(PYTHON) flow/check_views.py --sta "$(VIEWS_CHECK_TOOL)" --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+VIEWS_CHECK_COMMON := $(PYTHON) flow/check_views.py --sta "$(VIEWS_CHECK_TOOL)" --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
     --top $(DESIGN_NAME) $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
-    --views $(VIEWS_DIR) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --work $(VIEWS_WORK)/check
+    --views $(VIEWS_DIR) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+VIEWS_CHECK := $(VIEWS_CHECK_COMMON) --work $(VIEWS_WORK)/check
 check-views: $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v flow/check_views.py flow/port_timing.tcl
 	$(VIEWS_CHECK)
 
 # The same on the views as they stand, with nothing built first
 check-views-built:
 	$(VIEWS_CHECK)
+
+# Sign-off's own netlist and SPEFs of the routed layout, from a run of the parasitics check alone
+SIGNOFF_EXTRACTION_DIR := $(BUILD_DIR)/signoff/extraction
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SIGNOFF_EXTRACTION := $(addprefix $(SIGNOFF_EXTRACTION_DIR)/,report.json layout/final.v \
+    $(foreach corner,slow typ fast,parasitics/$(SIGNOFF_CORNER_$(corner)).spef))
+$(SIGNOFF_EXTRACTION) &: $(ROUTED_DB)
+	$(SIGNOFF) run $(CONFIG) -j $(VIEWS_THREADS) --only parasitics --out $(SIGNOFF_EXTRACTION_DIR)
+
+# Copy them out of the run folder, under the names of the views
+# The copies of the project in which the sign-off command plants faults leave out its run folders, even files that a
+# fault needs, so the check and its fault read these copies.
+SIGNOFF_VIEWS_DIR := $(BUILD_DIR)/signoff/extraction_views
+SIGNOFF_VIEWS := $(addprefix $(SIGNOFF_VIEWS_DIR)/,report.json $(DESIGN_NAME).v $(foreach corner,slow typ fast,$(DESIGN_NAME)_$(corner).spef))
+$(SIGNOFF_VIEWS) &: $(SIGNOFF_EXTRACTION)
+	@mkdir -p $(SIGNOFF_VIEWS_DIR)
+	cp $(SIGNOFF_EXTRACTION_DIR)/report.json $(SIGNOFF_VIEWS_DIR)/report.json
+	cp $(SIGNOFF_EXTRACTION_DIR)/layout/final.v $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(SIGNOFF_EXTRACTION_DIR)/parasitics/$(SIGNOFF_CORNER_slow).spef $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
+	cp $(SIGNOFF_EXTRACTION_DIR)/parasitics/$(SIGNOFF_CORNER_typ).spef $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_typ.spef
+	cp $(SIGNOFF_EXTRACTION_DIR)/parasitics/$(SIGNOFF_CORNER_fast).spef $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+
+# Port timing of each model against flat timing on the layout tool's SPEFs and on sign-off's, side by side
+VIEWS_EXTRACTIONS := layout signoff
+VIEWS_CHECK_SIGNOFF := $(VIEWS_CHECK_COMMON) --extractions $(VIEWS_EXTRACTIONS) \
+    --signoff-netlist $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME).v --signoff-report $(SIGNOFF_VIEWS_DIR)/report.json \
+    --signoff-layout $(ROUTED_DEF) \
+    $(foreach corner,$(VIEWS_CORNERS),--signoff-spef $(corner)=$(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+    --work $(VIEWS_WORK)/check_signoff
+check-views-signoff: $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v $(SIGNOFF_VIEWS) \
+    flow/check_views.py flow/port_timing.tcl
+	$(VIEWS_CHECK_SIGNOFF)
+
+# The same on the views and the extraction as they stand, with nothing built first
+check-views-signoff-built:
+	$(VIEWS_CHECK_SIGNOFF)
 
 # Pin sides, twins, obstructions and layers of the abstract
 check-lef: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v flow/check_lef.py
