@@ -2,6 +2,8 @@
 """Timing models against flat timing"""
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -11,6 +13,7 @@ from pathlib import Path
 
 INPUT_CHECKS = {"setup": min, "max_delay": min, "hold": max, "min_delay": max}
 OUTPUT_CHECKS = {"max": max, "min": min}
+EXTRACTIONS = {"layout": "layout tool's SPEF", "signoff": "sign-off's SPEF"}
 
 
 def read_ports(netlist, top):
@@ -97,9 +100,17 @@ def run_session(command, script, label, environment, log):
         return [f"{label} failed with exit {result.returncode}, see {log}"]
 
     # Fail on a constraint that the timer could not apply
+    lines = Path(log).read_text().splitlines()
     sdc = re.escape(Path(environment["PORT_TIMING_SDC"]).name)
-    return [f"{label}: constraint not applied, {line.strip()}" for line in Path(log).read_text().splitlines()
-            if re.match(rf"(Warning|Error)\b.*\b{sdc} line \d+", line)]
+    failures = [f"{label}: constraint not applied, {line.strip()}" for line in lines
+                if re.match(rf"(Warning|Error)\b.*\b{sdc} line \d+", line)]
+
+    # Fail on wires that the timer could not place on the netlist
+    if "PORT_TIMING_SPEF" in environment:
+        spef = re.escape(Path(environment["PORT_TIMING_SPEF"]).name)
+        failures += [f"{label}: parasitics not read, {line.strip()}" for line in lines
+                     if re.match(rf"(Warning|Error)\b.*\b{spef}\b", line)]
+    return failures
 
 
 def read_table(label, path):
@@ -156,10 +167,59 @@ def compare(label, flat, model, limit_ns):
     return failures, (worst, flat[worst], model[worst], len(shared))
 
 
+def file_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_extraction_run(report_path, layout, top):
+    """Misses of the sign-off run that wrote the netlist and SPEFs: a failed extraction, another top or an older layout"""
+    label = "sign-off extraction"
+    try:
+        report = json.loads(Path(report_path).read_text())
+        status = report["checks"]["parasitics"]["status"]
+        inputs = report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return [f"{label}: no parasitics check and inputs in {report_path} ({error})"]
+    failures = []
+    if report.get("top") != top:
+        failures.append(f"{label}: {report_path} is of {report.get('top')}, not {top}")
+    if status != "pass":
+        failures.append(f"{label}: the parasitics check in {report_path} is {status}, not pass")
+
+    # Compare contents rather than paths, so that a copy of the layout serves as well
+    if not Path(layout).is_file():
+        failures.append(f"{label}: missing {layout}")
+    elif file_sha256(layout) not in inputs.values():
+        layouts = ", ".join(sorted(path for path in inputs if path.endswith((".def", ".odb")))) or "no layout"
+        failures.append(f"{label}: {layouts} as the run of {report_path} read it differs from the present {layout}")
+    return failures
+
+
+def side_by_side(rows, names):
+    """The worst port of each mode and corner, one column for each extraction"""
+    header = ["Mode", "Corner", "Port checks"] + [EXTRACTIONS[name][0].upper() + EXTRACTIONS[name][1:] for name in names]
+    table = [header]
+    for mode, corner, count, worst in rows:
+        cells = [mode, corner, str(count)]
+        for name in names:
+            if name not in worst:
+                cells.append("not compared")
+                continue
+            key, flat_value, model_value = worst[name]
+            cells.append(f"{(model_value - flat_value) * 1000:+4.0f} ps at {' '.join(key)}")
+        table.append(cells)
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sta", required=True, help="timing command that takes a Tcl script")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, help="netlist of the views, timed on the layout tool's SPEFs")
     parser.add_argument("--top", required=True)
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=SDC",
                         help="constraints of a mode, read for the model and the flat netlist alike")
@@ -168,9 +228,19 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--model", action="append", default=[], metavar="MODE_CORNER=LIB",
                         help="timing model to check in place of the one in --views")
+    parser.add_argument("--extractions", nargs="+", choices=sorted(EXTRACTIONS), default=["layout"],
+                        help="wires to time the flat netlist on: the layout tool's SPEFs, sign-off's, or both")
+    parser.add_argument("--signoff-netlist", help="netlist that the sign-off command wrote from the routed layout")
+    parser.add_argument("--signoff-spef", action="append", default=[], metavar="CORNER=SPEF",
+                        help="the sign-off command's SPEF of a corner")
+    parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote them")
+    parser.add_argument("--signoff-layout", help="routed layout that the sign-off run must have read")
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit-ps", type=float, default=100.0)
     args = parser.parse_args()
+    names = [name for name in EXTRACTIONS if name in args.extractions]
+    if "signoff" in names and not (args.signoff_netlist and args.signoff_report and args.signoff_layout):
+        parser.error("sign-off's SPEFs need --signoff-netlist, --signoff-report and --signoff-layout")
 
     # Wrap the model in a top with the netlist's ports, so that the constraints find them
     work = Path(args.work)
@@ -184,32 +254,46 @@ def main():
     write_wrapper(ports, args.top, wrapper)
     print(f"check views: {len(bits)} port bits of {args.top} in {args.netlist}", flush=True)
 
+    # Netlist and SPEFs of each extraction
     failures = []
+    flat_inputs = {}
+    if "layout" in names:
+        flat_inputs["layout"] = (args.netlist, {corner: str(Path(args.views) / f"{args.top}_{corner}.spef")
+                                                for corner in args.corners})
+    if "signoff" in names:
+        signoff_spefs = dict(entry.split("=", 1) for entry in args.signoff_spef)
+        flat_inputs["signoff"] = (args.signoff_netlist, {corner: signoff_spefs.get(corner) for corner in args.corners})
+
+        # Fail on an extraction of another layout, or a netlist with other ports than the views'
+        print(f"check views: sign-off extraction {args.signoff_report} of {args.signoff_layout}", flush=True)
+        failures += check_extraction_run(args.signoff_report, args.signoff_layout, args.top)
+        if not Path(args.signoff_netlist).is_file():
+            failures.append(f"sign-off extraction: missing {args.signoff_netlist}")
+        elif read_ports(args.signoff_netlist, args.top) != ports:
+            failures.append(f"sign-off extraction: the ports of {args.signoff_netlist} differ from those of {args.netlist}")
+
     summary = []
+    rows = []
     for mode in args.modes:
         for corner in args.corners:
             label = f"{mode} {corner}"
-            spef = Path(args.views) / f"{args.top}_{corner}.spef"
             model_lib = models.get(f"{mode}_{corner}", str(Path(args.views) / f"{args.top}_{mode}_{corner}.lib"))
             sdc = sdc_files.get(mode)
+            common = {"PORT_TIMING_MODE": mode, "PORT_TIMING_CORNER": corner, "PORT_TIMING_SDC": sdc}
 
             # Fail on a missing input before timing anything
-            missing = [str(name) for name in (model_lib, spef, sdc) if name is None or not Path(name).is_file()]
+            missing = [str(name) for name in (model_lib, sdc) if name is None or not Path(name).is_file()]
+            for name in names:
+                spef = flat_inputs[name][1][corner]
+                if spef is None or not Path(spef).is_file():
+                    missing.append(f"{EXTRACTIONS[name]} {spef or 'of the corner'}")
             if missing:
                 failures += [f"{label}: missing {name}" for name in missing]
+                rows.append((mode, corner, "none", {}))
                 continue
 
             # Hold the model's pins to the netlist's ports
             failures += compare_pins(label, bits, model_lib)
-
-            # Time the routed netlist on its wires
-            common = {"PORT_TIMING_MODE": mode, "PORT_TIMING_CORNER": corner, "PORT_TIMING_SDC": sdc}
-            flat_table = work / f"flat_{mode}_{corner}.tsv"
-            flat_table.unlink(missing_ok=True)
-            failures += run_session(args.sta, script, f"{label} flat timing on {spef}",
-                                    {**common, "PORT_TIMING_NETLIST": args.netlist, "PORT_TIMING_TOP": args.top,
-                                     "PORT_TIMING_SPEF": str(spef), "PORT_TIMING_TABLE": str(flat_table)},
-                                    work / f"flat_{mode}_{corner}.log")
 
             # Time the model in a wrapper with the same constraints
             model_table = work / f"model_{mode}_{corner}.tsv"
@@ -218,25 +302,39 @@ def main():
                                     {**common, "PORT_TIMING_NETLIST": str(wrapper), "PORT_TIMING_TOP": f"{args.top}_model_top",
                                      "PORT_TIMING_MODEL": model_lib, "PORT_TIMING_TABLE": str(model_table)},
                                     work / f"model_{mode}_{corner}.log")
-
-            # Compare each port's checks and delays
-            flat, flat_failures = read_table(f"{label} flat", flat_table)
             model, model_failures = read_table(f"{label} model", model_table)
-            failures += flat_failures + model_failures
-            corner_failures, worst = compare(label, flat, model, args.limit_ps / 1000)
-            failures += corner_failures
-            if worst:
-                key, flat_value, model_value, count = worst
-                line = (f"{label}: {count} port checks, worst {' '.join(key)} model {model_value:.3f} "
-                        f"flat {flat_value:.3f} ns, off by {(model_value - flat_value) * 1000:+.0f} ps")
-                summary.append(line)
-                print(f"check views: {line}", flush=True)
+            failures += model_failures
+
+            # Time the routed netlist on each extraction's wires, and compare each port's checks and delays
+            worst_of = {}
+            for name in names:
+                netlist, spefs = flat_inputs[name]
+                flat_label = label if name == "layout" else f"{label} sign-off"
+                stem = f"flat_{mode}_{corner}" if name == "layout" else f"flat_{name}_{mode}_{corner}"
+                flat_table = work / f"{stem}.tsv"
+                flat_table.unlink(missing_ok=True)
+                failures += run_session(args.sta, script, f"{flat_label} flat timing on {spefs[corner]}",
+                                        {**common, "PORT_TIMING_NETLIST": netlist, "PORT_TIMING_TOP": args.top,
+                                         "PORT_TIMING_SPEF": spefs[corner], "PORT_TIMING_TABLE": str(flat_table)},
+                                        work / f"{stem}.log")
+                flat, flat_failures = read_table(f"{flat_label} flat", flat_table)
+                failures += flat_failures
+                corner_failures, worst = compare(flat_label, flat, model, args.limit_ps / 1000)
+                failures += corner_failures
+                if worst:
+                    key, flat_value, model_value, count = worst
+                    worst_of[name] = (key, flat_value, model_value)
+                    line = (f"{flat_label}: {count} port checks, worst {' '.join(key)} model {model_value:.3f} "
+                            f"flat {flat_value:.3f} ns, off by {(model_value - flat_value) * 1000:+.0f} ps")
+                    summary.append(line)
+                    print(f"check views: {line}", flush=True)
+            rows.append((mode, corner, len(model), worst_of))
 
     # Report the misses, then the worst port of each mode and corner
     for line in failures:
         print(f"check views: FAIL {line}")
     print("check views: " + ("FAIL" if failures else "PASS") + f", limit {args.limit_ps:.0f} ps")
-    for line in summary:
+    for line in summary if names == ["layout"] else side_by_side(rows, names):
         print(f"  {line}")
     sys.exit(1 if failures else 0)
 

@@ -126,6 +126,15 @@ says = "FAIL func slow: ts_in[5] core_clk setup"
 needs = ["build/views/bonham_mpd_func_slow.lib", "build/views/bonham_mpd_slow.spef", "build/views/bonham_mpd.v"]
 release = true
 
+# View port timing on sign-off's extraction: one input's wire 0.1 pF heavier in its slow SPEF
+# The fault is planted in make's copy of the extraction, because the copied tree leaves out sign-off's run folders.
+[[fault]]
+name = "views_signoff_heavy_wire"
+build = "python3 tests/cases/faults/views_heavy_wire.py build/signoff/extraction_views/bonham_mpd_slow.spef"
+command = "make check-views-signoff-built VIEWS_MODES=func VIEWS_CORNERS=slow VIEWS_EXTRACTIONS=signoff"
+says = "FAIL func slow sign-off: ts_in[5] core_clk setup"
+needs = ["build/signoff/extraction_views/bonham_mpd_slow.spef", "build/signoff/extraction_views/bonham_mpd.v", "build/views/bonham_mpd_func_slow.lib", "build/views/bonham_mpd.v", "build/flow/eco/bonham_mpd.def"]
+
 # Hand-off views kept in the repository
 [[rebuilt]]
 committed = "views/bonham_mpd.lef"
