@@ -43,7 +43,7 @@ SCAN_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Trace the chains, then shift through all of them from unknown state
 scan-shift:
 	@echo "scan-shift: tracing $(SCAN_NETLIST)"
-	@$(PYTHON) flow/scan_shift.py --netlist $(SCAN_NETLIST) --design $(DESIGN_JSON) --settings flow/config.mk --out $(SCAN_DIR) \
+	@$(PYTHON) flow/scan_shift.py --netlist $(SCAN_NETLIST) --design $(DESIGN_JSON) --settings $(SETTINGS_FILES) --out $(SCAN_DIR) \
 	    || { echo "scan-shift: chains of $(SCAN_NETLIST) broken"; echo "SCAN FAIL"; exit 1; }
 	@echo "scan-shift: simulating $(SCAN_NETLIST)"
 	@start=$$(date +%s%N); \

@@ -68,14 +68,14 @@ synth: $(NETLIST)
 
 # Floorplan numbers
 $(FLOW_DIR)/floorplan/numbers.sha256: FORCE $(NETLIST)
-	$(call write_stamp,$@,flow/floorplan.py flow/config.mk $(NETLIST) $(LEF_FILES),)
+	$(call write_stamp,$@,flow/floorplan.py $(SETTINGS_FILES) $(NETLIST) $(LEF_FILES),)
 
 $(NUMBERS): $(FLOW_DIR)/floorplan/numbers.sha256
-	$(PYTHON) flow/floorplan.py --settings flow/config.mk --netlist $(NETLIST) --lef $(LEF_FILES) \
+	$(PYTHON) flow/floorplan.py --settings $(SETTINGS_FILES) --netlist $(NETLIST) --lef $(LEF_FILES) \
 	    --tcl $@ --json $(FLOW_DIR)/floorplan/floorplan.json
 
 # Layout stages, each from the database of the one before
-LAYOUT_COMMON := flow/load.tcl flow/wire_rc.tcl flow/corner_parasitics.tcl flow/corners.tcl flow/cell_counts.tcl flow/timing_report.tcl flow/sram_clocks.tcl flow/config.mk $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
+LAYOUT_COMMON := flow/load.tcl flow/wire_rc.tcl flow/corner_parasitics.tcl flow/corners.tcl flow/cell_counts.tcl flow/timing_report.tcl flow/sram_clocks.tcl $(SETTINGS_FILES) $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
 
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha256: FORCE $(2)
@@ -112,7 +112,7 @@ placed: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb check-floorplan $(PLACED_PICTURE
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/legalize/$(DESIGN_NAME).odb
-	$(PYTHON) flow/check_floorplan.py --settings flow/config.mk --def $(FLOW_DIR)/legalize/$(DESIGN_NAME).def \
+	$(PYTHON) flow/check_floorplan.py --settings $(SETTINGS_FILES) --def $(FLOW_DIR)/legalize/$(DESIGN_NAME).def \
 	    --netlist $(NETLIST) --lef $(LEF_FILES)
 
 # Layout picture
@@ -129,7 +129,7 @@ cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
 # Global route and the routes across the SRAM channels
 global-route: $(FLOW_DIR)/global_route/$(DESIGN_NAME).odb
 	$(PYTHON) flow/channel_congestion.py --guides $(FLOW_DIR)/global_route/route.guide \
-	    --floorplan $(FLOW_DIR)/floorplan/floorplan.json --settings flow/config.mk --lef $(LEF_FILES) \
+	    --floorplan $(FLOW_DIR)/floorplan/floorplan.json --settings $(SETTINGS_FILES) --lef $(LEF_FILES) \
 	    --report $(FLOW_DIR)/global_route/reports/channels.rpt
 
 # Insertion delay and skew at each corner, one corner a session, on placed wires or, after routing, extracted ones
