@@ -9,6 +9,7 @@ FLOW_DIR := build/flow
 VIEWS_DIR := build/views
 PLACED_PICTURE := runs/placed.png
 ROUTED_PICTURE := runs/routed.png
+CONGESTION_PICTURE := build/pictures/congestion.png
 SETTINGS_FILES := flow/config.mk
 CHANNELS ?= 4
 DESIGN_JSON ?= design.json
@@ -53,7 +54,7 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
 endef
 
-.PHONY: synth floorplan place placed check-floorplan picture cts clock-report global-route route gds equiv FORCE
+.PHONY: synth floorplan place placed check-floorplan picture congestion-picture cts clock-report global-route route gds equiv FORCE
 
 # Synthesis
 $(FLOW_DIR)/synth/inputs.sha256: FORCE
@@ -131,6 +132,15 @@ global-route: $(FLOW_DIR)/global_route/$(DESIGN_NAME).odb
 	$(PYTHON) flow/channel_congestion.py --guides $(FLOW_DIR)/global_route/route.guide \
 	    --floorplan $(FLOW_DIR)/floorplan/floorplan.json --settings $(SETTINGS_FILES) --lef $(LEF_FILES) \
 	    --report $(FLOW_DIR)/global_route/reports/channels.rpt
+
+# Congestion picture of the global route, from the layout tool's guides
+$(CONGESTION_PICTURE): $(FLOW_DIR)/global_route/$(DESIGN_NAME).odb flow/picture_congestion.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/global_route/$(DESIGN_NAME).def \
+	    PICTURE_GUIDES=$(FLOW_DIR)/global_route/route.guide PICTURE_FILE=$@ PICTURE_WIDTH=360 \
+	    $(PICTURE_TOOL) flow/picture_congestion.tcl
+
+congestion-picture: $(CONGESTION_PICTURE)
 
 # Insertion delay and skew at each corner, one corner a session, on placed wires or, after routing, extracted ones
 CLOCK_REPORT_CORNERS := slow typ fast
