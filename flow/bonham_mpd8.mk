@@ -10,4 +10,19 @@ VIEWS_DIR := build/bonham_mpd8/views
 BUILD_DIR := build/bonham_mpd8
 PLACED_PICTURE := runs/bonham_mpd8_placed.png
 ROUTED_PICTURE := runs/bonham_mpd8_routed.png
+CONGESTION_PICTURE := runs/bonham_mpd8_congestion.png
 SETTINGS_FILES += flow/bonham_mpd8.mk
+
+# Floorplan
+# Share the rows by the area of all cells, each unnamed cell counted with the region of the registers that its output
+# cone reaches. The multipliers of the rotation, the filter and the transform hold far more logic behind each register
+# than the lanes do. Shares by named cells therefore gave the channelizer 1179 um of rows at eight channels, about 3,500
+# of its cells were placed in band A and 1,900 beyond it, and the lanes were pushed across band B. The released
+# four-channel layout keeps the shares by named cells.
+export REGION_AREA_BASIS = cones
+
+# Macros
+# Widen the gap between each SRAM and the core's side. The write data of the north rows and the read data of the south
+# rows run past the SRAMs there, to and from the outer ends of their pin edges. A gap of 9.6 um left those routes on 92
+# to 96% of the tracks that global routing may fill, beside both mouths of band A and east of band B.
+export MACRO_SIDE_GAP = 19.2

@@ -2,6 +2,7 @@
 """Floorplan and scan rules on a placed DEF."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -17,12 +18,19 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, a later file replacing an earlier one's values."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+
+    # Take the values that make exports, so that a level's replacements reach the script as they reach the layout stages
+    for name in settings:
+        if name in os.environ:
+            settings[name] = os.environ[name]
     return settings
 
 
@@ -98,7 +106,7 @@ def overlaps(a, b):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

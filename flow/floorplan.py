@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -18,6 +19,9 @@ PLANNED_CELLS = {
 CHANNELS_PER_BAND = 4
 BANDS = ["band_a", "band_b"]
 
+# Flat names of a derivative that wraps the core in its own top begin with the core's instance
+WRAPPER_PREFIX = "u_core."
+
 
 def stack_of(lanes):
     """Regions from south to north: the channelizer, a band and a lane for each lane, the queue, merge and control."""
@@ -27,12 +31,19 @@ def stack_of(lanes):
     return stack + ["queue", "merge", "control"]
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, a later file replacing an earlier one's values."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+
+    # Take the values that make exports, so that a level's replacements reach the script as they reach the layout stages
+    for name in settings:
+        if name in os.environ:
+            settings[name] = os.environ[name]
     return settings
 
 
@@ -49,6 +60,21 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs.setdefault(name, set()).add(pin)
+    return outputs
+
+
 def read_instances(path, masters):
     instances = []
     pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(")
@@ -60,6 +86,7 @@ def read_instances(path, masters):
 
 
 def region_of(name):
+    name = name.removeprefix(WRAPPER_PREFIX)
     head = name.split(".")[0].lower()
     lane = re.search(r"lane\D*([01])", name.lower())
     if "history" in head:
@@ -75,6 +102,49 @@ def region_of(name):
     return None
 
 
+def cone_regions(path, masters, outputs):
+    """Region of each cell: by its name, or else the one region that the registers of its output cone lie in."""
+    region = {}
+    drives = {}
+    reads = {}
+    text = open(path).read()
+    for match in re.finditer(r"^[ \t]*(\S+)[ \t]+(\\\S+|\S+)[ \t]*\((.*?)\);", text, re.M | re.S):
+        master, name, body = match.groups()
+        if master not in masters:
+            continue
+        name = name.lstrip("\\")
+        region[name] = region_of(name)
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+            if pin in outputs.get(master, ()):
+                drives.setdefault(name, []).append(net.strip())
+            else:
+                reads.setdefault(net.strip(), []).append(name)
+
+    # Walk each unnamed cell's loads depth first, and note the regions that its cone reaches
+    reached = {}
+    for start in region:
+        if region[start] is not None or start in reached:
+            continue
+        stack = [(start, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if name in reached:
+                continue
+            loads = [load for net in drives.get(name, []) for load in reads.get(net, [])]
+            if not expanded:
+                stack.append((name, True))
+                stack += [(load, False) for load in loads if region[load] is None and load not in reached]
+                continue
+            found = set()
+            for load in loads:
+                found |= {region[load]} if region[load] is not None else reached.get(load, set())
+            reached[name] = found
+    for name, found in reached.items():
+        if len(found) == 1:
+            region[name] = next(iter(found))
+    return region
+
+
 def snap(value, grid):
     return round(round(value / grid) * grid, 3)
 
@@ -85,7 +155,7 @@ def snap_up(value, grid):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
@@ -103,9 +173,16 @@ def main():
     # Measure cell area, flops at their scan twins
     print("floorplan: reading", args.netlist)
     instances = read_instances(args.netlist, sizes)
+    area_basis = settings.get("REGION_AREA_BASIS", "named")
+
+    # Find the region of every cell by its output cone where the settings ask for it
+    if area_basis == "cones":
+        regions = cone_regions(args.netlist, sizes, read_lef_outputs(args.lef))
+    elif area_basis != "named":
+        sys.exit(f"floorplan: REGION_AREA_BASIS is {area_basis}, neither named nor cones")
     cell_area = 0.0
     region_area = {region: 0.0 for region in PLANNED_CELLS}
-    named_area = 0.0
+    basis_area = 0.0
     srams = 0
     for master, name in instances:
         if master == sram:
@@ -113,9 +190,9 @@ def main():
             continue
         width, height = sizes[twins.get(master, master)]
         cell_area += width * height
-        if "." in name:
-            named_area += width * height
-        region = region_of(name)
+        if "." in name or area_basis == "cones":
+            basis_area += width * height
+        region = region_of(name) if area_basis == "named" else regions.get(name)
         if region in region_area:
             region_area[region] += width * height
     sram_area = srams * sram_width * sram_height
@@ -139,9 +216,9 @@ def main():
     core_width = snap_up(max(math.sqrt(core_area / float(settings["CORE_ASPECT_RATIO"])), least_width), site_width)
     core_height = snap_up(core_area / core_width, row_height)
 
-    # Share the rows between regions by the area of cells with hierarchical names
+    # Share the rows between regions by the area of cells with hierarchical names, or of all cells by their cones
     measured = sum(area for region, area in region_area.items() if region in planned)
-    if measured > 0.5 * named_area:
+    if measured > 0.5 * basis_area:
         shares = {region: region_area[region] / measured for region in planned}
         basis = "measured"
     else:

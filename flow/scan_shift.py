@@ -17,12 +17,19 @@ def progress(message):
     print(f"scan: {message}", flush=True)
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, a later file replacing an earlier one's values."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+
+    # Take the values that make exports, so that a level's replacements reach the script as they reach the layout stages
+    for name in settings:
+        if name in os.environ:
+            settings[name] = os.environ[name]
     return settings
 
 
@@ -378,7 +385,7 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and write a shift bench.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/config.mk"])
     parser.add_argument("--cells", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                         "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"))
     parser.add_argument("--out", default="build/scan")
