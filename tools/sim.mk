@@ -7,10 +7,10 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: xsim
 
-# List the sources with the kit's cell and SRAM models
-$(FOUR_STATE_DIR)/files.f: design.json FORCE
+# List the bench's defines, the sources, and the kit's cell and SRAM models
+$(FOUR_STATE_DIR)/files.f: $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
-	@{ $(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	@{ $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); b = d["bench"]; print("\n".join(["-D" + name for name in b.get("defines") or []] + d["files"] + b["files"]))'; \
 	   echo $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
 	   echo "-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
 	   echo "-v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"; \
@@ -20,7 +20,7 @@ $(FOUR_STATE_DIR)/files.f: design.json FORCE
 # Run each reset run from unknown state; the bench fails on an unknown control output
 xsim: $(FOUR_STATE_DIR)/files.f
 	@for run in $(FOUR_STATE_RUNS); do \
-	    echo "xsim: $$run"; \
+	    echo "xsim: $$run of $(DESIGN_NAME)"; \
 	    $(FOUR_STATE_SIM) -f $(FOUR_STATE_DIR)/files.f --top bonham_mpd_tb --seed 1 +test=$$run +period_ns=6.667 \
 	        > $(FOUR_STATE_DIR)/$$run.log 2>&1 || { echo "xsim: $$run FAILED, see $(FOUR_STATE_DIR)/$$run.log"; exit 1; }; \
 	    grep -qx "BENCH PASS" $(FOUR_STATE_DIR)/$$run.log || { echo "xsim: $$run gave no BENCH PASS"; exit 1; }; \
