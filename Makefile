@@ -13,14 +13,17 @@ include tools/views.mk
 
 all: placed
 
-# Regenerate the test cases from the reference model
+# Regenerate the test cases of both sizes from the reference model
+CASE_CHANNELS := 4 8
 cases:
-	$(PYTHON) model/gen_cases.py
+	@for channels in $(CASE_CHANNELS); do $(PYTHON) model/gen_cases.py --channels $$channels || exit 1; done
 
-# Check the model and that the committed cases are its output
+# Check the model and that the committed cases of both sizes are its output
 check-cases:
-	$(PYTHON) model/check_model.py
-	$(PYTHON) model/gen_cases.py --check
+	@for channels in $(CASE_CHANNELS); do \
+	    $(PYTHON) model/check_model.py --channels $$channels || exit 1; \
+	    $(PYTHON) model/gen_cases.py --channels $$channels --check || exit 1; \
+	done
 
 # Run the testbench through the sign-off command
 bench:

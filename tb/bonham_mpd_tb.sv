@@ -2,11 +2,20 @@
 
 `timescale 1ns/1ps
 
+// Size under test, set from the design description's bench defines
+`ifndef BENCH_CHANNELS
+`define BENCH_CHANNELS 4
+`endif
+`ifndef BENCH_DUT
+`define BENCH_DUT bonham_mpd
+`endif
+
 module bonham_mpd_tb;
 
   import bonham_tb_pkg::*;
 
-  localparam int CHANNELS = 4;
+  localparam int CHANNELS = `BENCH_CHANNELS;
+  localparam string CASE_DIRECTORY = (CHANNELS == 4) ? "tests/cases/" : "tests/cases8/";
   localparam int BEATS_PER_FRAME = CHANNELS / 2;
   localparam int BEAT_SPACING = 8 / CHANNELS;
   localparam logic [31:0] CHANNEL_MASK = (32'h1 << CHANNELS) - 1;
@@ -51,7 +60,7 @@ module bonham_mpd_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  bonham_mpd dut (
+  `BENCH_DUT dut (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .ingress_tdata    (ingress_tdata),
@@ -1266,7 +1275,7 @@ module bonham_mpd_tb;
 
   task automatic load_case(string name, output bit ok);
     string directory;
-    directory = {"tests/cases/", name, "/"};
+    directory = {CASE_DIRECTORY, name, "/"};
     ok = 1;
     foreach (case_meta[i])
       case_meta[i] = '1;
@@ -1389,6 +1398,8 @@ module bonham_mpd_tb;
   int tone_on_frames;
   int tone_period_frames;
   int tone_offset_frames [CHANNELS];
+  int tone_drift [CHANNELS];
+  real tone_phase [CHANNELS];
   int gen_frames;
   int gen_samples_i [];
   int gen_samples_q [];
@@ -1439,6 +1450,8 @@ module bonham_mpd_tb;
       for (int k = 0; k < CHANNELS; k++)
         if (tone_on(k, n / CHANNELS)) begin
           phase = pi * real'(2 * k - CHANNELS + 1) * real'(n % (2 * CHANNELS)) / real'(CHANNELS);
+          phase += 2.0 * pi * real'(tone_drift[k]) * real'(n % (256 * CHANNELS)) / real'(256 * CHANNELS) +
+                   tone_phase[k];
           value_i += real'(tone_amplitude[k]) * $cos(phase);
           value_q += real'(tone_amplitude[k]) * $sin(phase);
           phase = 2.0 * pi * real'((2 * k - CHANNELS + 1) * 16 + 1) * real'(n % (32 * CHANNELS)) / real'(32 * CHANNELS);
@@ -1448,6 +1461,19 @@ module bonham_mpd_tb;
       gen_samples_i[n] = int'(saturate(longint'($floor(value_i + 0.5)), 16));
       gen_samples_q[n] = int'(saturate(longint'($floor(value_q + 0.5)), 16));
     end
+  endfunction
+
+  // Scale the second tone, 1/32 of a channel off its centre, to leave the
+  // boxcar at its 4-channel level. The boxcar's main lobe is twice as wide at
+  // 8 channels, so the tone would otherwise pass 1.4 times stronger.
+  function automatic int extra_tone_amplitude(int amplitude);
+    real pi;
+    real at_four;
+    real here;
+    pi = 3.14159265358979323846;
+    at_four = $sin(64.0 * pi / 128.0) / (64.0 * $sin(pi / 128.0));
+    here = $sin(64.0 * pi / real'(32 * CHANNELS)) / (64.0 * $sin(pi / real'(32 * CHANNELS)));
+    return int'(real'(amplitude) * at_four / here);
   endfunction
 
   // Queue the generated samples at the rated input
@@ -1774,11 +1800,11 @@ module bonham_mpd_tb;
     return ts_base + 48'(generated_offset(frame * BEATS_PER_FRAME)) + 48'(instance_value);
   endfunction
 
-  // Load the boxcar prototype: 64 taps of 512, unit gain
-  task automatic load_boxcar();
+  // Load the boxcar prototype: 64 taps of 512 for unit gain
+  task automatic load_boxcar(int tap);
     for (int i = 0; i < 64; i++) begin
-      coefficient[i] = 512;
-      reg_write(REG_COEFF + 12'(4 * i), 32'd512);
+      coefficient[i] = tap;
+      reg_write(REG_COEFF + 12'(4 * i), 32'(tap));
     end
   endtask
 
@@ -2157,7 +2183,116 @@ module bonham_mpd_tb;
     run_case("saturation");
     check_event_counts("after case saturation");
     final_checks(1);
+
+    // Sweep every channel across both clamp edges
+    core_reset_between_cases();
+    clamp_edge_tones();
   endtask
+
+  // One channel at a time carries a tone with a peak of 32785, just above
+  // full scale, that turns once in 256 samples, so its snapshot holds clamped
+  // samples and samples just inside each clamp, in I and in Q. POWER_MIN at
+  // its top value keeps the neighbours from firing on the tone's leakage.
+  task automatic clamp_edge_tones();
+    localparam int SPACING = 320;
+    localparam int PEAK = 32785;
+    longint start;
+    real pi;
+    real angle;
+    real step;
+    int frame;
+    pi = 3.14159265358979323846;
+    load_boxcar(1024);
+    reg_write(REG_POST_TRIGGER, 32'd240);
+    for (int k = 0; k < CHANNELS; k++)
+      reg_write(REG_POWER_MIN + 12'(4 * k), 32'hFFFF);
+    for (int k = 0; k < CHANNELS; k++) begin
+      tone_amplitude[k] = edge_tone_amplitude(PEAK);
+      tone_extra[k] = 0;
+      tone_drift[k] = 1;
+      tone_phase[k] = 0.0;
+      tone_offset_frames[k] = 100 + SPACING * k;
+      loose_channel[k] = 0;
+      loose_flag[k] = -1;
+    end
+    tone_on_frames = 300;
+    tone_period_frames = SPACING * CHANNELS + 200;
+    generate_tones(SPACING * CHANNELS + 200);
+    channelize();
+
+    // Turn each tone so that the samples fall half a step either side of
+    // every axis: the nearest two then clamp and the next two lie about
+    // 22 below full scale
+    step = 2.0 * pi / 256.0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      frame = tone_offset_frames[k] + 100;
+      angle = $atan2(real'(channel_q[frame * CHANNELS + k]), real'(channel_i[frame * CHANNELS + k]));
+      angle = angle - step * $floor(angle / step);
+      tone_phase[k] = step / 2.0 - angle;
+    end
+    generate_tones(SPACING * CHANNELS + 200);
+    channelize();
+    start = cycle + 20;
+    match_mode = MATCH_SET;
+    change_frame.delete();
+    expect_generated(start, 1);
+    for (int k = 0; k < CHANNELS; k++)
+      check(predicted_events[k] == 1, $sformatf("bench stimulus: channel %0d fires %0d times, expected once",
+                                                k, predicted_events[k]));
+    check_clamp_edges();
+    schedule_generated(start);
+    progress("clamp edge tones started");
+    wait_stimulus_done(40000);
+    drain(1500, 20000);
+    check_event_counts("after the clamp edge tones");
+    final_checks(1);
+  endtask
+
+  // Input amplitude that leaves a boxcar of 1024 with the given peak. The
+  // tone lies 1/256 of a channel off its centre, where the boxcar passes a
+  // little less than its gain of 2.
+  function automatic int edge_tone_amplitude(int peak);
+    real pi;
+    real f;
+    pi = 3.14159265358979323846;
+    f = 1.0 / real'(256 * CHANNELS);
+    return int'(real'(peak) * 64.0 * $sin(pi * f) / (2.0 * $sin(64.0 * pi * f)));
+  endfunction
+
+  // Count the expected snapshot samples at each clamp and within 31 inside it
+  function automatic void check_clamp_edges();
+    string names [4];
+    int found [CHANNELS][2][4];
+    int value;
+    int channel;
+    names = '{"at -32768", "from -32767 to -32737", "from 32736 to 32766", "at 32767"};
+    foreach (found[k, part, side])
+      found[k][part][side] = 0;
+    foreach (local_expect[i]) begin
+      channel = int'(local_expect[i].beat[0][51:49]);
+      for (int b = 2; b < local_expect[i].beat.size(); b++)
+        for (int half = 0; half < 4; half++) begin
+          value = int'($signed(local_expect[i].beat[b][16 * half +: 16]));
+          if (value == -32768)
+            found[channel][half % 2][0]++;
+          if (value >= -32767 && value <= -32737)
+            found[channel][half % 2][1]++;
+          if (value >= 32736 && value <= 32766)
+            found[channel][half % 2][2]++;
+          if (value == 32767)
+            found[channel][half % 2][3]++;
+        end
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      $display("[%0d] channel %0d snapshot samples at -32768, -32767 to -32737, 32736 to 32766, 32767: I %0d %0d %0d %0d, Q %0d %0d %0d %0d",
+               cycle, k, found[k][0][0], found[k][0][1], found[k][0][2], found[k][0][3], found[k][1][0],
+               found[k][1][1], found[k][1][2], found[k][1][3]);
+      for (int part = 0; part < 2; part++)
+        for (int side = 0; side < 4; side++)
+          check(found[k][part][side] > 0, $sformatf("bench stimulus: channel %0d snapshot has no %s sample %s", k,
+                                                     part == 0 ? "I" : "Q", names[side]));
+    end
+  endfunction
 
   // Restart the core between cases; ts_in keeps counting
   task automatic core_reset_between_cases();
@@ -2293,6 +2428,11 @@ module bonham_mpd_tb;
     // Pass 3: a reset of minimum length while a loud STF fills the filter
     reset_in_loud_input("two_packets", 90);
     check(local_abort_count == 3, $sformatf("%0d abort packets after 3 core resets", local_abort_count));
+
+    // Pass 4: resets across the clocks of a freeze
+    core_reset_between_cases();
+    freeze_reset_sweep();
+    check(local_abort_count == 16, $sformatf("%0d abort packets after 16 core resets", local_abort_count));
   endtask
 
   // Reset the core for the minimum time at a frame of a case, then replay the
@@ -2302,7 +2442,6 @@ module bonham_mpd_tb;
     bit ok;
     longint start;
     real low_ns;
-    realtime asserted_at;
     longint beats_before_case;
     chain_packet first;
     load_case(name, ok);
@@ -2330,20 +2469,7 @@ module bonham_mpd_tb;
       @(posedge core_clk);
     check(!stimulus_done(), "stimulus over before the reset frame");
 
-    // Stop the stimulus and hold the reset just over four hclk cycles.
-    // Beats are offered again once the reset has reached the port.
-    low_ns = 4.0 * hclk_period + 0.5 + real'(random32() % 300) / 100.0;
-    pulse_core_reset(0.0, 1);
-    asserted_at = $realtime;
-    stim_active = 0;
-    in_present = -1;
-    wait_cycles(RESET_SETTLE_CYCLES);
-    ingress_filler = 1;
-    in_present = -2;
-    #(asserted_at + low_ns - $realtime);
-    ingress_filler = 0;
-    in_present = -1;
-    release_core_reset();
+    minimum_core_reset(low_ns);
     $display("[%0d] core reset held %.2f ns at frame %0d", cycle, low_ns, reset_frame);
     wait_initial_abort();
 
@@ -2356,6 +2482,115 @@ module bonham_mpd_tb;
     instance_value = 0;
     run_case(name);
     check_event_counts($sformatf("after case %s replayed", name));
+    final_checks(1);
+  endtask
+
+  // Stop the stimulus and hold the reset just over four hclk cycles.
+  // Beats are offered again once the reset has reached the port.
+  task automatic minimum_core_reset(output real low_ns);
+    realtime asserted_at;
+    low_ns = 4.0 * hclk_period + 0.5 + real'(random32() % 300) / 100.0;
+    pulse_core_reset(0.0, 1);
+    asserted_at = $realtime;
+    stim_active = 0;
+    in_present = -1;
+    wait_cycles(RESET_SETTLE_CYCLES);
+    ingress_filler = 1;
+    in_present = -2;
+    #(asserted_at + low_ns - $realtime);
+    ingress_filler = 0;
+    in_present = -1;
+    release_core_reset();
+  endtask
+
+  // Every channel carries a steady tone and freezes after the same frame.
+  // Each pass puts a core reset 4 clocks later after that frame's last beat,
+  // so the resets walk across the clocks in which the histories write their
+  // stop samples. A freeze that a reset left half done would stop its channel
+  // for good, so each pass first checks that every channel fired again. The
+  // last pass runs to the end against the lane model.
+  task automatic freeze_reset_sweep();
+    localparam int PASSES = 13;
+    localparam int STEP_CYCLES = 4;
+    longint start;
+    longint base;
+    int stop_frame;
+    int stop;
+    int keep;
+    real low_ns;
+    logic [31:0] data;
+
+    // Odd channels turn 6/256 of a turn a sample, so their lag-16 angle is
+    // 135 degrees and the CFO unit starts from the left half-plane
+    for (int k = 0; k < CHANNELS; k++) begin
+      tone_amplitude[k] = 1000 + 50 * k;
+      tone_extra[k] = 0;
+      tone_drift[k] = 6 * (k % 2);
+      tone_phase[k] = 0.0;
+      tone_offset_frames[k] = 0;
+      loose_channel[k] = 0;
+      loose_flag[k] = -1;
+      loose_beat1_valid[k] = 0;
+      loose_sample_valid[k] = 0;
+    end
+    tone_period_frames = 0;
+
+    // One tap a branch nulls every other channel centre and takes few writes after each reset
+    for (int i = 0; i < 64; i++)
+      coefficient[i] = (i < CHANNELS) ? 4096 : 0;
+    generate_tones(320);
+    channelize();
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int i = 0; i < CHANNELS; i++)
+        reg_write(REG_COEFF + 12'(4 * i), 32'd4096);
+      start = cycle + 20;
+      match_mode = MATCH_SET;
+      change_frame.delete();
+      expect_generated(start, pass == PASSES - 1);
+
+      // Every channel keeps 256 - k samples after firing, so all stop at one frame
+      stop_frame = -1;
+      for (int k = 0; k < CHANNELS; k++) begin
+        keep = 256 - (predicted_first_fire[k] + 1);
+        if (keep < model_post_trigger)
+          keep = model_post_trigger;
+        stop = predicted_first_fire[k] + keep;
+        if (predicted_first_fire[k] < 0 || (stop_frame >= 0 && stop != stop_frame))
+          fail($sformatf("bench stimulus: channel %0d does not stop with the others", k));
+        stop_frame = stop;
+      end
+      base = ingress_accepted;
+      schedule_generated(start);
+      if (pass == PASSES - 1)
+        break;
+
+      // Check that every channel fired since the last reset
+      while (ingress_accepted - base < longint'(BEATS_PER_FRAME * (stop_frame - 60)))
+        @(posedge core_clk);
+      for (int k = 0; k < CHANNELS; k++) begin
+        reg_read(REG_EVENT_COUNT + 12'(4 * k), data);
+        check(data == 32'd1, $sformatf("freeze pass %0d: EVENT_COUNT[%0d] = %0d, the channel did not fire after the reset",
+                                       pass, k, data));
+      end
+
+      // Reset a few clocks after the stop frame's last beat
+      while (ingress_accepted - base < longint'(BEATS_PER_FRAME * (stop_frame + 1)))
+        @(posedge core_clk);
+      wait_cycles(STEP_CYCLES * pass);
+      minimum_core_reset(low_ns);
+      $display("[%0d] freeze pass %0d: core reset %0d cycles after frame %0d", cycle, pass, STEP_CYCLES * pass,
+               stop_frame);
+      wait_initial_abort();
+      for (int k = 0; k < CHANNELS; k++) begin
+        rx_by_channel[k] = 0;
+        seen_channel[k] = 0;
+      end
+      shadow.delete();
+      instance_value = 0;
+    end
+    wait_stimulus_done(40000);
+    drain(1500, 20000);
+    check_event_counts("after the resets across the freeze");
     final_checks(1);
   endtask
 
@@ -2465,7 +2700,7 @@ module bonham_mpd_tb;
 
   // Generated stimulus with channel settings for the tone runs
   task automatic tone_setup(int plateau, logic [7:0] snapshots, logic [3:0] instance_id);
-    load_boxcar();
+    load_boxcar(512);
     for (int k = 0; k < CHANNELS; k++)
       reg_write(REG_PLATEAU_LEN + 12'(4 * k), 32'(plateau));
     reg_write(REG_SNAPSHOT_ENABLE, 32'(snapshots));
@@ -2685,7 +2920,7 @@ module bonham_mpd_tb;
   // run on the accepted beats with their acceptance times.
   task automatic ingress_bursts();
     localparam int BURSTS = 35;
-    localparam int BURST_BEATS = 24;
+    localparam int BURST_BEATS = 12 * BEATS_PER_FRAME;
     longint start;
     longint burst_cycle;
     longint waits_before;
@@ -2817,7 +3052,8 @@ module bonham_mpd_tb;
     tone_period_frames = 160;
     generate_tones(8 * 60 / CHANNELS + 180);
     channelize();
-    for (int i = 0; i < 60; i++)
+    // Keep west packets waiting until the last local packet has gone
+    for (int i = 0; i < 15 * CHANNELS; i++)
       west_send(make_west_packet(130, 0, 0));
     start = cycle + 20;
     match_mode = MATCH_SET;
@@ -2849,10 +3085,13 @@ module bonham_mpd_tb;
   task automatic run_west_reset();
     west_packet w;
     longint start;
-    tone_setup(8, 8'h0C, 4'd4);
+    int first;
+    // Two channels without snapshot, then two with; at 8 channels they straddle the lanes
+    first = (CHANNELS == 4) ? 0 : 2;
+    tone_setup(8, 8'(8'h0C << first), 4'd4);
     wait_initial_abort();
     for (int k = 0; k < CHANNELS; k++) begin
-      tone_amplitude[k] = (k < 4) ? 1000 + 30 * k : 0;
+      tone_amplitude[k] = (k >= first && k < first + 4) ? 1000 + 30 * (k - first) : 0;
       tone_extra[k] = 0;
     end
     tone_period_frames = 0;
@@ -2862,9 +3101,9 @@ module bonham_mpd_tb;
     match_mode = MATCH_SET;
     change_frame.delete();
     expect_generated(start, 1);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = first; k < first + 4; k++) begin
       loose_channel[k] = 1;
-      loose_flag[k] = (k >= 2);
+      loose_flag[k] = (k >= first + 2);
       steady_expectations(k, 100, 8, 64);
     end
     schedule_generated(start);
@@ -2922,7 +3161,7 @@ module bonham_mpd_tb;
     wait_initial_abort();
     for (int k = 0; k < CHANNELS; k++) begin
       tone_amplitude[k] = (k == 2) ? 300 : 1000;
-      tone_extra[k] = (k == 3) ? 500 : 0;
+      tone_extra[k] = (k == 3) ? extra_tone_amplitude(500) : 0;
       tone_offset_frames[k] = 0;
     end
     tone_on_frames = 60;
@@ -3093,6 +3332,8 @@ module bonham_mpd_tb;
       tone_amplitude[k] = 0;
       tone_extra[k] = 0;
       tone_offset_frames[k] = 0;
+      tone_drift[k] = 0;
+      tone_phase[k] = 0.0;
     end
     for (int f = 0; f < MAX_FRAMES; f++)
       frame_last_cycle[f] = -1;
@@ -3106,7 +3347,7 @@ module bonham_mpd_tb;
       string first;
       first = (test_name == "silent") ? "silent" : test_name;
       void'($value$plusargs("case=%s", first));
-      if (file_exists({"tests/cases/", first, "/meta.hex"}) && file_exists({"tests/cases/", first, "/config.hex"})) begin
+      if (file_exists({CASE_DIRECTORY, first, "/meta.hex"}) && file_exists({CASE_DIRECTORY, first, "/config.hex"})) begin
         logic [63:0] meta [0:15];
         logic [63:0] config_words [0:MAX_CASE_CONFIG-1];
         int writes;
@@ -3114,8 +3355,8 @@ module bonham_mpd_tb;
           meta[i] = '1;
         for (int i = 0; i < MAX_CASE_CONFIG; i++)
           config_words[i] = '1;
-        $readmemh({"tests/cases/", first, "/meta.hex"}, meta);
-        $readmemh({"tests/cases/", first, "/config.hex"}, config_words);
+        $readmemh({CASE_DIRECTORY, first, "/meta.hex"}, meta);
+        $readmemh({CASE_DIRECTORY, first, "/config.hex"}, config_words);
         writes = 0;
         while (writes < MAX_CASE_CONFIG && config_words[writes] !== '1)
           writes++;
