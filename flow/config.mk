@@ -89,6 +89,9 @@ export CLOCK_SKEW_LIMIT = 0.6
 export SRAM_CLOCK_LATE_LIMIT = 0.1
 export SRAM_CLOCK_EARLY_LIMIT = 0.3
 
+# Sizes that the clock tree step may give the buffer at each SRAM's clock pin
+export SRAM_CLOCK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
 # Global route: capacity kept back by layer
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.2 Metal5 0.3
 

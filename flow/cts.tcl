@@ -141,9 +141,11 @@ foreach entry $srams {
     }
 }
 
-# Keep each SRAM's buffer on the net, of the one it hangs on and the one above, that centres its clock in its window
+# Keep each SRAM's buffer on the net and in the size, of the one it hangs on and the one above and of the sizes listed,
+# that centres its clock in its window
 # Its read path leaves little margin, so the clock may run up to SRAM_CLOCK_EARLY_LIMIT ahead of its capture registers
-# and at most SRAM_CLOCK_LATE_LIMIT behind; the window's centre keeps room for routing either way.
+# and at most SRAM_CLOCK_LATE_LIMIT behind; the window's centre keeps room for routing either way. One size of buffer
+# left an SRAM of the eight-channel layout 0.094 ns late of its centre here and 3 ps past the late limit once routed.
 proc clock_offset {inst clock_pin captures} {
     set clock_time [get_property [get_pins "[$inst getName]/[[$clock_pin getMTerm] getName]"] arrival_max_rise]
     set capture_times [lmap register $captures { get_property [get_pins "[$register getName]/CLK"] arrival_max_rise }]
@@ -151,38 +153,47 @@ proc clock_offset {inst clock_pin captures} {
         + [tcl::mathfunc::min {*}$capture_times] + $::env(SRAM_CLOCK_LATE_LIMIT)) / 2}]
     expr {$clock_time - $centre}
 }
+set buffer_sizes [lmap name $::env(SRAM_CLOCK_BUFFERS) { [ord::get_db] findMaster $name }]
 estimate_parasitics -placement
 foreach entry $hangers {
     lassign $entry inst clock_pin captures
     set buffer [net_driver [$clock_pin getNet]]
-    set input ""
+    set input [input_net $buffer]
+    set input_pin ""
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input $iterm
+            set input_pin [[$iterm getMTerm] getName]
         }
     }
-    set parent [$input getNet]
-    set driver [net_driver $parent]
+    set nets [list $input]
+    set driver [net_driver $input]
     set above [expr {$driver eq "" ? "" : [input_net $driver]}]
-    set offset [clock_offset $inst $clock_pin $captures]
-    if {$above eq "" || [sink_count $above] >= $max_fanout} {
-        puts "cts: [$inst getName] [format %+.3f $offset] ns from the centre of its window, with no room above"
-        continue
+    if {$above ne "" && [sink_count $above] < $max_fanout} {
+        lappend nets $above
     }
-    $input disconnect
-    $input connect $above
-    estimate_parasitics -placement
-    set higher [clock_offset $inst $clock_pin $captures]
-    if {abs($higher) < abs($offset)} {
-        puts "cts: [$inst getName] moved to [$above getName], [format %+.3f $higher] ns from the centre of its window\
-            against [format %+.3f $offset]"
-        continue
+    set start [clock_offset $inst $clock_pin $captures]
+    set best ""
+    foreach net $nets {
+        foreach master $buffer_sizes {
+            $buffer swapMaster $master
+            set pin [$buffer findITerm $input_pin]
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+            set offset [clock_offset $inst $clock_pin $captures]
+            if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+                set best [list $offset $net $master]
+            }
+        }
     }
-    $input disconnect
-    $input connect $parent
+    lassign $best offset net master
+    $buffer swapMaster $master
+    set pin [$buffer findITerm $input_pin]
+    $pin disconnect
+    $pin connect $net
     estimate_parasitics -placement
-    puts "cts: [$inst getName] stays on [$parent getName], [format %+.3f $offset] ns from the centre of its window\
-        against [format %+.3f $higher] above"
+    puts "cts: [$inst getName] on [$net getName] behind a [$master getName], [format %+.3f $offset] ns from the centre of its\
+        window against [format %+.3f $start] as inserted"
 }
 
 # Count port budgets from the built tree, and time shift mode from here on
