@@ -171,11 +171,17 @@ route: $(ROUTED_DB)
 
 # GDS merged in KLayout with the kit's cell layouts and the SRAM's
 GDS_PYTHON ?= $(PYTHON_EXE)
-GDS_FILE := $(FLOW_DIR)/gds/$(DESIGN_NAME).gds
-$(GDS_FILE): $(ROUTED_DB) flow/merge_gds.py
+GDS_MERGED := $(FLOW_DIR)/gds/$(DESIGN_NAME)_merged.gds
+$(GDS_MERGED): $(ROUTED_DB) flow/merge_gds.py
 	@mkdir -p $(@D)
 	$(GDS_PYTHON) flow/merge_gds.py --def $(ROUTED_DEF) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_FILES) --map $(PLATFORM_DIR)/sg13g2.map \
 	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds --top $(DESIGN_NAME) --out $@
+
+# Metal and diffusion fill inside the rows' area, none over the SRAMs
+GDS_FILE := $(FLOW_DIR)/gds/$(DESIGN_NAME).gds
+$(GDS_FILE): $(GDS_MERGED) flow/fill.py $(SETTINGS_FILES)
+	$(GDS_PYTHON) flow/fill.py --gds $< --top $(DESIGN_NAME) --margin $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
+	    --keep-out $(SRAM_MASTER) --out $@
 
 gds: $(GDS_FILE)

@@ -130,3 +130,19 @@ check-lef: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v flow/ch
 views-commit: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_LIBS) $(VIEWS_SDCS)
 	@mkdir -p $(VIEWS_KEPT)
 	cp $^ $(VIEWS_KEPT)/
+
+# SHA-256 of the views that are handed over from a build and not kept in the repository
+VIEWS_SUMS := $(VIEWS_KEPT)/$(DESIGN_NAME).sha256
+VIEWS_SUMMED := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v) $(VIEWS_SPEFS)
+
+# Write the sums of the built views into the repository
+views-sums: $(VIEWS_SUMMED)
+	@mkdir -p $(VIEWS_KEPT)
+	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_SUMMED)) > $(CURDIR)/$(VIEWS_SUMS)
+
+# Compare the built views with the kept sums
+check-sums: $(VIEWS_SUMMED) $(VIEWS_SUMS)
+	@echo "check-sums: $(notdir $(VIEWS_SUMMED)) against $(VIEWS_SUMS)"
+	@cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_SUMMED)) | diff $(CURDIR)/$(VIEWS_SUMS) - \
+	    || { echo "check-sums: FAIL, the views above differ from $(VIEWS_SUMS)"; exit 1; }
+	@echo "check-sums: PASS, $(words $(VIEWS_SUMMED)) views match"
