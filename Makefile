@@ -73,5 +73,5 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@for level in $(LEVELS); do echo "signoff: level $$level"; $(MAKE) level-signoff LEVEL=$$level || exit 1; done
 
-level-signoff: gds views check-views-signoff check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
+level-signoff: gds views check-sums check-views-signoff check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)

@@ -49,11 +49,13 @@ def main():
     if missing:
         sys.exit(f"merge gds: no layout for {len(missing)} cells, such as {missing[0]}")
 
-    # Keep the design's own tree and write it
+    # Keep the design's own tree and write it without timestamps, which would change the bytes of every rebuild
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.out)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge gds: wrote {args.out}")
 
 

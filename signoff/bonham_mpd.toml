@@ -7,6 +7,10 @@ synth = "build/flow/synth/bonham_mpd.v"
 def = "build/flow/eco/bonham_mpd.def"
 gds = "build/flow/gds/bonham_mpd.gds"
 
+# The macro carries its own fill, because the chip cannot fill over its area
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
