@@ -682,7 +682,7 @@ leave the channels' mouths without overflow. Over an SRAM only Metal5 is
 free, so all north to south traffic passes through the central channels:
 the band carries the SRAMs' write and read data, ``cfg_bus``, the snapshot
 bus, the timestamp copy for the ingress, scan and the clock trunk. At global
-route 166 nets cross band A's channel on Metal2 and 187 on Metal4, out of
+route 202 nets cross band A's channel on Metal2 and 226 on Metal4, out of
 334 usable tracks on each. Macros and pins are placed by scripts that find
 them by query.
 
@@ -722,7 +722,11 @@ Read access at the slow corner is 5.13 to 5.43 ns after the clock, about
 5.7 ns with the 5% derate. That leaves about 0.76 ns of the 6.467 ns that the
 period less setup uncertainty allows, and about 0.45 ns after the capture
 register's setup. So every ``A_DOUT`` bit goes straight into a register
-placed at its pin, with no logic between. The SRAM inputs need up to 0.9 ns
+placed at its pin, with no logic between. The layout fixes these capture
+registers in the first rows beyond the SRAM's keep-out on its pin edge, each
+within 40 um of its pin, before global placement. Left free, placement pulls
+each one towards its six loads in the lane, up to 877 um from its pin at 4
+channels, and buffers the read net on the way. The SRAM inputs need up to 0.9 ns
 of hold at the slow corner, so each input is budgeted one or two delay cells,
 about 1,000 cells with the port registers. ``A_DLY`` is tied high and the BIST
 pins are tied inactive.
@@ -749,9 +753,38 @@ Registers                     14,959      23,719
 SRAMs                         6           10
 ============================  ==========  ==========
 
-4 channels lie nearer the planned 110,000 cells and are kept. Only 4 is
-tested and laid out. The plan's unit figures, which added up to about
-128,000 cells at 8 channels, are replaced by these counts.
+4 channels lie nearer the planned 110,000 cells and are kept for
+``bonham_mpd``. The plan's unit figures, which added up to about 128,000
+cells at 8 channels, are replaced by these counts.
+
+Eight-channel derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``bonham_mpd8`` is the same RTL at ``CHANNELS`` = 8, with two
+lanes, the 8-point transform, eight history SRAMs and the two queue SRAMs.
+Its top module, in ``rtl/bonham_mpd8.sv``, instantiates ``bonham_mpd`` with
+``CHANNELS`` = 8 as ``u_core`` and has the same ports, so that every view names
+the macro ``bonham_mpd8`` and no unit is copied. Its flat names begin with
+``u_core.``. The testbench selects the size and the design by the defines
+``BENCH_CHANNELS`` and ``BENCH_DUT``, which the derivative's design
+description gives, and reads the model's eight-channel cases from
+``tests/cases8``. Without them it builds for ``bonham_mpd``.
+
+The derivative takes 160 Msps, at most 8 beats in 15 clocks, and sustains
+sixteen channel samples every 15 clocks. At trial synthesis it has 155,389
+cells (the run record "Trial synthesis of the eight-channel derivative"). Its
+floorplan stacks, from south to north, the channelizer, band A
+(``history[0..3]``), lane 0, band B (``history[4..7]``), lane 1, the queue row
+and merge with the chain pins, and control. The outline is frozen at 1334.88
+by 3991.68 um (5,328,414 um2) from 62% utilization. Two settings differ from
+``bonham_mpd``, in ``flow/bonham_mpd8.mk``. The rows are shared between the
+regions by the area of every cell, each cell without a unit name counted with
+the region of the registers that its output cone reaches, because the
+channelizer's multipliers carry far more logic behind each register than the
+lanes. The SRAMs sit 19.2 um in from the core sides, to leave the routes to
+the outer ends of their pin edges enough tracks. The run record "Floorplan,
+placement and band congestion of the eight-channel derivative" gives the
+regions and the congestion at each band's mouth.
 
 RTL freeze
 ----------
