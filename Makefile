@@ -60,7 +60,7 @@ $(ROUTED_PICTURE): $(ROUTED_DB) flow/picture_routed.tcl
 	    $(PICTURE_TOOL) flow/picture_routed.tcl
 
 # Levels that continuous integration and sign-off build, one after the other
-LEVELS := bonham_mpd
+LEVELS := bonham_mpd bonham_mpd8
 
 # Everything that continuous integration runs
 ci: check-cases
