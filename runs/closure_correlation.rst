@@ -135,3 +135,88 @@ layout. The capture registers of ``history[1]`` sit about four inverter
 stages from the SRAM's read pins (``A_DOUT[19]`` reaches ``captured[19]``
 through four ``inv_8`` repeaters), rather than at the pins as the plan asks;
 that path has 0.225 ns of slack and was not moved.
+
+Eight-channel derivative
+------------------------
+
+The same comparison on the routed repair stage of ``bonham_mpd8``
+of commit 3d361f5 (routed DEF SHA-256 e9e5322a...2fa5). Flow figures
+are that stage's report (``eco/reports/timing.rpt``), sign-off's are
+``signoff run signoff/bonham_mpd8.toml --only slack,electrical,clocks`` on
+its DEF. Slacks in ns, gaps in ps.
+
+======  =======  ===========  ==============  =====  ==========  =============  =====
+Mode    Corner   Flow setup   Sign-off setup  Gap    Flow hold   Sign-off hold  Gap
+======  =======  ===========  ==============  =====  ==========  =============  =====
+func    slow     +0.146       +0.244          -98    +0.242      +0.231         +11
+func    typ      not timed    +1.768                 not timed   +0.134
+func    fast     +2.384       +2.374          +10    +0.055      +0.052         +3
+shift   slow     +26.274      +26.363         -89    +0.242      +0.231         +11
+shift   typ      not timed    +27.713                not timed   +0.134
+shift   fast     +28.311      +28.317         -6     +0.055      +0.052         +3
+======  =======  ===========  ==============  =====  ==========  =============  =====
+
+The gaps over 30 ps are both setup at the slow corner, where the flow is
+98 ps pessimistic in ``func`` and 89 ps in ``shift``. At four channels the
+first was 92 ps and the second 22 ps. Both reports find the same
+worst path, ``u_core.u_pfb.coeff_selected[0][1][2]`` to
+``product_imag[0][1][29]``, 32 cells deep. Its data delay is 5.946 ns in the
+flow against 5.853 ns in sign-off, and the clock arrivals are within 10 ps
+(launch 2.278 against 2.268 ns, capture 2.059 against 2.054 ns). The second
+path, lane 1's ``delta_channel[0]`` to ``sum_quarter_real[7][16]``, reads
++0.156 ns in the flow and +0.245 ns in sign-off, with data delays of 5.895
+and 5.806 ns. The gap lies in the data delays, as at four channels, where it
+came from the extractions' difference on short nets. The net-by-net
+comparison of the two extractions was not repeated on this layout. The
+shift-mode gap was not traced, because the flow's reports hold no shift-mode
+setup paths.
+
+Clock figures
+~~~~~~~~~~~~~
+
+The project's clock report on the routed repair stage
+(``eco/reports/clock_slow.rpt``, ``clock_typ.rpt`` and ``clock_fast.rpt``)
+against sign-off on the same DEF:
+
+======  ==========  ====================  =======================  ==========  ==============
+Corner  Insertion   Skew, with SRAM pins  Mean latency, registers  Sign-off    Sign-off skew
+        (latest)                                                   mean
+======  ==========  ====================  =======================  ==========  ==============
+slow    2.403       0.219                 2.157                    2.157       0.215
+typ     1.538       0.132                 1.394                    1.394
+fast    1.068       0.101                 0.968                    0.968
+======  ==========  ====================  =======================  ==========  ==============
+
+The report's means equal sign-off's to the picosecond at every corner, over
+23,630 registers. Every SRAM clock lies in the window of DR-11 at every
+corner. The offsets of each ``A_CLK`` against its capture registers are:
+
+================  ==================  ==================  ==================
+SRAM              Slow                Typical             Fast
+================  ==================  ==================  ==================
+``history[0]``    -0.101 to -0.033    -0.056 to -0.025    -0.028 to -0.019
+``history[1]``    -0.045 to -0.024    -0.030 to -0.017    -0.021 to -0.013
+``history[2]``    -0.032 to +0.098    -0.021 to +0.037    -0.014 to +0.000
+``history[3]``    -0.052 to -0.015    -0.035 to -0.011    -0.030 to -0.009
+``history[4]``    -0.087 to -0.033    -0.071 to -0.022    -0.054 to -0.015
+``history[5]``    -0.084 to -0.030    -0.049 to -0.020    -0.031 to -0.013
+``history[6]``    -0.077 to -0.035    -0.052 to -0.023    -0.037 to -0.015
+``history[7]``    -0.089 to -0.007    -0.054 to -0.006    -0.032 to -0.007
+``queue_hi``      -0.061 to +0.012    -0.046 to -0.005    -0.034 to -0.013
+``queue_lo``      -0.046 to -0.000    -0.025 to +0.006    -0.015 to +0.009
+================  ==================  ==================  ==================
+
+Offsets are in ns, the SRAM's clock less each capture register's, and the
+window is -0.3 to +0.1 ns. ``history[2]`` comes within 2 ps of the window's
+edge at the slow corner. Its clock, 2.256 ns, is the latest of the ten SRAMs,
+and its 32 capture registers spread from 2.158 to 2.288 ns, the widest spread
+of any SRAM, with the latest clock pin of the whole tree among them
+(``captured[22]``). The earliest clock pin of the tree is
+``history[4]``'s ``A_CLK`` at 2.069 ns.
+
+Not checked
+~~~~~~~~~~~
+
+The flow does not time the typical corner. The shift-mode setup gap was not
+traced to a path, and the two extractions were not compared net by net.
+Sign-off's ``parasitics`` check was not part of the run.

@@ -105,3 +105,92 @@ report on the same DEF, whose mean latencies equal sign-off's at each
 corner. Sign-off's own skew figure is 0.227 ns and its worst clock-pin slew
 at the typical corner 55.5 ps. The limits are 3.0 ns of insertion delay and
 0.6 ns of skew.
+
+Eight-channel derivative
+------------------------
+
+The paths below are from the sign-off run ``signoff run
+signoff/bonham_mpd8.toml --only slack,electrical,clocks`` on the routed
+repair stage of ``bonham_mpd8`` of commit 3d361f5 (routed DEF SHA-256 e9e5322a...2fa5), read from its reports ``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` and condensed by ``flow/path_summary.py``. Depth here counts the
+cells between the launching register and the capturing pin. The script
+prints one more, because it counts the capturing pin as well, and the depths
+of the 4-channel tables above are its figures (their 37 is 36 cells).
+
+Setup, slow corner, func
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==  =======  =====  ===========  ==================================================  =================================================
+#   Slack    Depth  Data (ns)    From                                                To
+==  =======  =====  ===========  ==================================================  =================================================
+1   +0.244   32     5.853        ``u_core.u_pfb.coeff_selected[0][1][2]``            ``u_core.u_pfb.product_imag[0][1][29]``
+2   +0.245   36     5.806        ``u_core.g_lane[1].u_corr_lane.delta_channel[0]``   ``u_core.g_lane[1].u_corr_lane.sum_quarter_real[7][16]``
+3   +0.252   34     5.752        ``u_core.u_pfb.coeff_selected[0][1][2]``            ``u_core.u_pfb.product_real[0][1][30]``
+4   +0.257   33     5.830        ``u_core.u_pfb.coeff_selected[0][1][2]``            ``u_core.u_pfb.product_imag[0][1][30]``
+5   +0.258   34     5.748        ``u_core.u_pfb.coeff_selected[0][1][2]``            ``u_core.u_pfb.product_real[0][1][28]``
+==  =======  =====  ===========  ==================================================  =================================================
+
+What limits each:
+
+1, 3, 4, 5. The polyphase filter's products for slot 0, tap 1, each a 16 by
+   16 bit product of a coefficient and a tap sample formed in one clock. Bit 2
+   of the selected coefficient feeds the partial products of both the real
+   and the imaginary product. It leaves its register at 2.699 ns and has
+   passed an ``xnor2``, an ``inv_2``, a ``nand2_1`` and an ``inv_1`` with a
+   fanout of 8 by 3.697 ns. The ``a21oi`` stages of the product's carry then
+   hold 2.18 ns of path 1. The coefficient register sits at x 1037, y 227 um,
+   and the product registers 292 to 317 um from it towards the east edge.
+   The capture clock arrives 0.214 ns before the launch clock. None of the
+   filter's products was among the five worst at four channels.
+
+2. The first cycle of lane 1's context loop, from the context select to a
+   quarter sum of the cross-correlation: 0.71 ns of select tree, 0.32 ns of
+   4:1 select and 4.34 ns of sum. The run record "Lane context loop at eight
+   channels" gives each cycle of both lanes.
+
+Hold, fast corner, func and shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five worst hold paths are the same in both modes, with slacks within
+0.03 ps, and every one ends at an SRAM's input.
+
+==  =======  =====  ==========  ===============================================================  =================================================
+#   Slack    Depth  Data (ns)   From                                                             To
+==  =======  =====  ==========  ===============================================================  =================================================
+1   +0.052   3      0.492       ``u_core.u_event_merge.port_data[32]``                           ``u_core.u_event_merge.queue_hi`` ``A_DIN[0]``
+2   +0.065   5      0.516       ``u_core.u_event_merge.port_data[33]``                           ``u_core.u_event_merge.queue_hi`` ``A_DIN[1]``
+3   +0.086   2      0.445       ``u_core.g_history[3].u_history.sram_address[5]``                ``u_core.g_history[3].u_history.u_sram`` ``A_ADDR[5]``
+4   +0.088   2      0.451       ``u_core.g_history[5].u_history.sram_address[2]``                ``u_core.g_history[5].u_history.u_sram`` ``A_ADDR[2]``
+5   +0.089   3      0.478       ``u_core.g_history[1].u_history.sram_write_data[1]``             ``u_core.g_history[1].u_history.u_sram`` ``A_DIN[1]``
+==  =======  =====  ==========  ===============================================================  =================================================
+
+The SRAM's hold requirement at these pins is 0.309 to 0.341 ns after its
+clock at the fast corner, and its clock arrives 0.075 to 0.113 ns after the
+launching register's. Paths 3 to 5 carry one ``dlygate4sd3`` delay cell
+(0.25 ns) each, and paths 1 and 2 only buffers and inverters. The registers
+of paths 1 and 2, ``port_data[32]`` and ``[33]``, were placed at y 2971 to
+3009 um in lane 1's region, 800 to 840 um south of the queue row's pin
+edge. The worst hold path that does not end at an SRAM is the scan
+connection from
+``u_core.g_lane[0].u_corr_lane.bank[0].window[391]`` to the scan input of
+``bank[1].window[391]``, +0.104 ns with no cell between, in both modes.
+
+Clock figures
+~~~~~~~~~~~~~
+
+========================================  ==========  ==========  ==========
+Figure                                    Slow        Typical     Fast
+========================================  ==========  ==========  ==========
+Mean ``core_clk`` latency, registers      2.157       1.394       0.968
+Latest ``core_clk`` arrival (insertion)   2.403       1.538       1.068
+``core_clk`` skew, with SRAM clock pins   0.219       0.132       0.101
+Mean ``hclk`` latency                     0.809       0.526       0.373
+Port register skew, ``core_clk``          0.082       0.062       0.047
+========================================  ==========  ==========  ==========
+
+All in ns. The mean latencies and the port register skew are sign-off's
+figures. The insertion and the skew with SRAM clock pins are from the
+project's clock report on the same DEF, whose mean latencies equal
+sign-off's at each corner. Sign-off's own skew figure is 0.215 ns and its
+worst clock-pin slew at the typical corner 76.6 ps. The limits are 3.0 ns of
+insertion delay and 0.6 ns of skew.
