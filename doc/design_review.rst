@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each finding below gives the failing case, its
 severity, the fix taken into the specification, and the test or run that
 covers it. Findings DR-16 to DR-19 come from a second reading of the plan,
-and DR-20 from writing the specification.
+and DR-20 from writing the specification. Where a finding concerns the
+eight-channel layout, the two lanes or band B, the last column also names
+the run of the derivative ``bonham_mpd8`` that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +27,19 @@ and DR-20 from writing the specification.
      - A fill count enables the added terms from the 17th new sample and the
        subtracted terms from the 65th; detection starts at the 65th.
      - Bench run ``silent`` (case ``two_packets``: loud then quiet, one
-       event only); four-state simulation after reset.
+       event only); four-state simulation after reset. At 8 channels the
+       same runs of the derivative's bench, with lane 1's cases (run record
+       "Testbench at 8 channels").
    * - DR-2
      - An even-stacked 8-point transform centres its bins between the Wi-Fi
        channels, so one packet fires two channels.
      - high
      - Odd stacking: the ingress rotates sample ``n`` by
        ``exp(-j*pi*n/8)``; channel ``k`` is centred at ``(k - 3.5) x 20`` MHz.
-     - Bench run ``centres``; model self-check.
+     - Bench run ``centres``; model self-check. At 8 channels, where the
+       8-point transform and the rotation by ``exp(-j*pi*n/8)`` are built,
+       the derivative's run ``centres`` fires each of the eight channels
+       alone (run record "Testbench at 8 channels").
    * - DR-3
      - An upstream reset in mid-packet leaves every arbiter to the east
        waiting for ``tlast``; the marker byte alone cannot find packets.
@@ -106,7 +113,13 @@ and DR-20 from writing the specification.
        least 0.225 ns of setup slack. The capture registers of
        ``history[1]`` sit four inverters from the read pins rather than at
        them (run records "Flow against sign-off timing" and "Worst paths of
-       the closed layout").
+       the closed layout"). Since 1.0.1 the layout fixes every capture
+       register at its pin before placement. On the routed derivative
+       (3d361f5) every SRAM clock is inside the window at every corner,
+       ``history[2]`` 0.098 ns behind at the slow corner, and the read paths
+       have +0.541 to +0.724 ns with no cell between pin and register (run
+       records "Detailed routing at the SRAM bands of the eight-channel
+       derivative" and "Flow against sign-off timing").
    * - DR-12
      - Hold padding at the SRAM inputs and port registers was not budgeted.
      - medium
@@ -115,7 +128,11 @@ and DR-20 from writing the specification.
      - The flow placed 412 delay cells before routing, and the routed repair 69
        buffers and one more; sign-off's hold slack is +0.046 ns at the fast
        corner in both modes, at an SRAM input (run records "Flow against
-       sign-off timing" and "Whole sign-off of the closed layout").
+       sign-off timing" and "Whole sign-off of the closed layout"). On the
+       routed derivative (3d361f5) sign-off's hold slack is +0.052 ns at the
+       fast corner, at ``queue_hi``'s input, with 771 delay cells (run record
+       "Worst paths of the closed layout", section "Eight-channel
+       derivative").
    * - DR-13
      - At 4 channels the filter needs as many products a clock, and the
        bands' through traffic was undercounted.
@@ -124,15 +141,23 @@ and DR-20 from writing the specification.
        against about 1,100 tracks in a band.
      - Trial synthesis at both values (run record "Trial synthesis at both
        channel counts"); at 4
-       channels 166 and 187 nets cross band A's channel on Metal2 and
-       Metal4, against 334 tracks each.
+       channels 166 and 187 nets crossed band A's channel on Metal2 and
+       Metal4 on the 1.0 layout, and 202 and 226 since the capture registers
+       sit at the pins, against 334 tracks each. At 8 channels band B's south mouth
+       first overflowed on four gcell edges; with rows shared by the area of
+       every cell and 19.2 um side gaps no edge is over capacity, and the
+       routed mouths carry at most 290 and 462 nets on Metal2 and Metal4
+       against 945 tracks (run records "Floorplan, placement and band
+       congestion of the eight-channel derivative" and "Detailed routing at
+       the SRAM bands of the eight-channel derivative").
    * - DR-14
      - The planning total did not add up.
      - low
      - Replaced by the measured count: 96,718 logic cells at 4 channels,
        150,357 at 8.
      - Trial synthesis (run record "Trial synthesis at both channel
-       counts").
+       counts"); the derivative's count by unit (run record "Trial synthesis
+       of the eight-channel derivative").
    * - DR-15
      - With the timestamp register at the west pins, ``ts_out`` closes with
        0.05 to 0.2 ns of slack.
@@ -140,7 +165,10 @@ and DR-20 from writing the specification.
      - The timestamp register and the east chain slice sit at the east pins.
      - The floorplan check holds the side output registers within 100 um of
        their edge; placed, the east-slice paths have at least 1.085 ns of
-       slack.
+       slack. On the routed derivative the timestamp crosses 1.3 mm to its
+       register at the east pins with +2.380 ns, and ``ts_out`` leaves it
+       with +2.816 ns (run record "Chain hop across the eight-channel
+       derivative").
    * - DR-16
      - A silent channel has ``C = P = 0``, so ``|C|**2 >= T*P**2`` holds for
        any threshold; it fires after every re-arm, and with snapshots on each
