@@ -59,18 +59,27 @@ $(ROUTED_PICTURE): $(ROUTED_DB) flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=200 \
 	    $(PICTURE_TOOL) flow/picture_routed.tcl
 
+# Abut each committed abstract to itself and to the other macro, west | east
+.PHONY: check-abutment
+ABUTMENT_PAIRS := bonham_mpd:bonham_mpd bonham_mpd8:bonham_mpd8 bonham_mpd:bonham_mpd8 bonham_mpd8:bonham_mpd
+check-abutment: flow/check_abutment.py flow/check_lef.py views/bonham_mpd.lef views/bonham_mpd8.lef
+	@status=0; for pair in $(ABUTMENT_PAIRS); do \
+	    west=$${pair%:*}; east=$${pair#*:}; \
+	    $(PYTHON) flow/check_abutment.py --west views/$$west.lef $$west --east views/$$east.lef $$east || status=1; \
+	done; exit $$status
+
 # Levels that continuous integration and sign-off build, one after the other
 LEVELS := bonham_mpd bonham_mpd8
 
 # Everything that continuous integration runs
-ci: check-cases
+ci: check-cases check-abutment
 	@for level in $(LEVELS); do echo "ci: level $$level"; $(MAKE) level-ci LEVEL=$$level || exit 1; done
 
 level-ci: bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef
 
 # Whole sign-off and the project's own checks; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff:
+signoff: check-abutment
 	@for level in $(LEVELS); do echo "signoff: level $$level"; $(MAKE) level-signoff LEVEL=$$level || exit 1; done
 
 level-signoff: gds views check-sums check-views-signoff check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim

@@ -2,23 +2,26 @@ BONHAM-MPD integration notes
 ============================
 
 The capture chip places six instances of ``bonham_mpd`` in one row, abutted
-on west and east. Each instance takes its own ingress stream on the south
-edge and its control on the north edge. The instances share two buses that
-run east along the row: the record chain, an AXI4-Stream that carries every
-instance's records to the east end, and the timestamp, which carries the
-row's time from the west end. The function is in the BONHAM-MPD
+on west and east. The eight-channel derivative ``bonham_mpd8`` has the same
+ports and can take the place of any of them, as described in "The
+eight-channel derivative" below. Each instance takes its own ingress stream
+on the south edge and its control on the north edge. The instances share two
+buses that run east along the row: the record chain, an AXI4-Stream that
+carries every instance's records to the east end, and the timestamp, which
+carries the row's time from the west end. The function is in the BONHAM-MPD
 specification, and the ports and registers are in the BONHAM-MPD interface
 specification.
 
-The figures here come from the closed layout, the routed repair stage of
-commit a682538, and its whole sign-off run (run records "Whole sign-off of
-the closed layout" and "Worst paths of the closed layout"). The pins are placed from the floorplan settings alone, so
-their offsets are the same in every layout built from this floorplan.
+The figures of ``bonham_mpd`` come from its closed layout, the routed repair
+stage of commit a682538, and its whole sign-off run (run records "Whole
+sign-off of the closed layout" and "Worst paths of the closed layout"). The
+pins are placed from the floorplan settings alone, so their offsets are the
+same in every layout built from this floorplan.
 
 The row
 -------
 
-The macro is 1062.24 um wide and 3171.42 um tall. Six abutted instances
+``bonham_mpd`` is 1062.24 um wide and 3171.42 um tall. Six abutted instances
 take 6373.44 um by 3171.42 um. Number the instances 0 to 5 from the west end.
 
 =====================  =====================================================
@@ -135,10 +138,11 @@ registers, not from the ``core_clk`` pin. The constraints assume an
 ``chain_in_tready`` come from registers at their pins. ``chain_in`` lands in
 the west slice at its pins, while ``ts_in`` crosses the macro to the
 timestamp register at the east pins, so the input side of the timestamp link
-carries the 1.06 mm crossing. Every instance is the same layout, so equal
-``core_clk`` arrival at the six pins gives equal register arrival in all of
-them. A difference between neighbours' arrivals adds directly to one side of
-each link. The other budgets are 3.0 ns on the ingress, from ``core_clk``,
+carries the 1.06 mm crossing. In a row of ``bonham_mpd`` alone every
+instance is the same layout, so equal ``core_clk`` arrival at the six pins
+gives equal register arrival in all of them. A difference between
+neighbours' arrivals adds directly to one side of each link. The other
+budgets are 3.0 ns on the ingress, from ``core_clk``,
 and 10 ns on the AHB ports, from ``hclk``.
 
 Clocks
@@ -233,8 +237,9 @@ Scan
 
 Every register is a scan register, on 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by placement. No chain inverts its data, mixes
-clocks or ends on a synchronizer's first stage. The lengths below were
-traced in the routed netlist by the project's scan shift script.
+clocks or ends on a synchronizer's first stage. The lengths of
+``bonham_mpd`` below were traced in the routed netlist by the project's scan
+shift script.
 
 ==============  =============  ===========
 Chains          Clock          Flops each
@@ -254,9 +259,9 @@ chain 15 on ``hclk`` and the rest on ``core_clk``.
 Power
 -----
 
-The macro's supply pins are its TopMetal1 stripes, which run north to south
-over the full height. They are 2.2 um wide, 14 for each net, at a pitch of
-75.6 um for each net, so ``VDD`` and ``VSS`` alternate every 37.8 um.
+The supply pins of ``bonham_mpd`` are its TopMetal1 stripes, which run north
+to south over the full height. They are 2.2 um wide, 14 for each net, at a
+pitch of 75.6 um for each net, so ``VDD`` and ``VSS`` alternate every 37.8 um.
 
 =======  ===========================  ======================
 Net      Stripe centres, x (um)       Span, y (um)
@@ -280,8 +285,8 @@ chip's share includes the stripes between its straps. Sign-off measured
 power, with every stripe fed as an ideal supply, so the macro's share is
 about five times its measured drop.
 
-The macro draws 131.2 mW at the typical corner (24.0 mW of it in the clock
-and 8.8 mW in the SRAMs), at the activity of the testbench's sustained
+``bonham_mpd`` draws 131.2 mW at the typical corner (24.0 mW of it in the
+clock and 8.8 mW in the SRAMs), at the activity of the testbench's sustained
 workload run, which delivers the rated input of 4 beats in 15 clocks (run
 record "Whole sign-off of the closed layout"). Glitch power is left out of
 that figure. Six instances at that load draw about 787 mW.
@@ -319,6 +324,14 @@ View                                             Use
 ``views/bonham_mpd_{func,shift}.sdc``            The macro's constraints in each mode, which state the budgets the models assume.
 ===============================================  ==========================================================
 
+The GDS also carries the fill that the kit's density rules ask for, added
+after the merge by ``flow/fill.py``. It lies on Activ, Metal1 to Metal5 and
+TopMetal1, inside the rows' area and never over an SRAM. There is no fill on
+TopMetal2, which belongs to the chip, so your own straps and fill must bring
+TopMetal2 to the kit's density over the macro. The fill is in the GDS alone.
+The abstract, the netlist and the parasitics do not hold it, and no timing
+run has counted its capacitance.
+
 The Liberty models carry the core clock's insertion delay in three places.
 The setup and hold arcs of each input are set against the ``core_clk`` pin
 with the delay inside them, the clock to output arcs include it (``ts_out[5]``
@@ -340,3 +353,177 @@ output's hold that much better.
 
 The netlist leaves out the fill cells, which have no pins. The kit needs no
 tap cells, so there are none.
+
+The eight-channel derivative
+----------------------------
+
+``bonham_mpd8`` is the same design built with eight channels. It has two
+correlator lanes, eight history SRAMs and the two queue SRAMs, takes 160 Msps
+(at most 8 beats in 15 clocks) and sustains sixteen channel samples every 15
+clocks. Its ports, registers, modes, clocks and port budgets are those of
+``bonham_mpd``, and the notes above hold for it except for the figures given
+here. The per-channel registers cover channels 0 to 7, and record beat 0
+carries a channel from 0 to 7. Its views carry the name ``bonham_mpd8`` in
+place of ``bonham_mpd``, and ``make views LEVEL=bonham_mpd8`` writes them into
+``build/bonham_mpd8/views``.
+
+The figures of this section come from the routed repair stage of the
+derivative's layout, from which its committed views were written. The pin
+offsets are read from its abstract.
+
+Outline
+~~~~~~~
+
+==============================  ======================  ======================
+Figure                          ``bonham_mpd8``         ``bonham_mpd``
+==============================  ======================  ======================
+Width (um)                      1334.88                 1062.24
+Height (um)                     3991.68                 3171.42
+Area (um2)                      5,328,414               3,368,809
+Six abutted instances (um)      8009.28 by 3991.68      6373.44 by 3171.42
+==============================  ======================  ======================
+
+As in ``bonham_mpd``, the rows stop 4.8 um inside the west and east edges and
+7.56 um inside the south and north edges, the abstract blocks Metal1 to
+TopMetal1 over the whole outline, and the macro needs no halo.
+
+Pins
+~~~~
+
+The pins have the shapes and pitches of ``bonham_mpd``. Every chain and
+timestamp pin is a 0.72 um by 0.2 um shape on Metal3 at the edge, with its
+twin at the same height on the other side. The heights are the pin centres
+from the south edge.
+
+=====================================  =====================================  ==========================
+West pin                               East pin                               Height (um)
+=====================================  =====================================  ==========================
+``chain_in_tdata[i]``, in              ``chain_out_tdata[i]``, out            3830.61 + 0.84 i
+``chain_in_tlast``, in                 ``chain_out_tlast``, out               3884.37
+``chain_in_tready``, out               ``chain_out_tready``, in               3885.21
+``chain_in_tvalid``, in                ``chain_out_tvalid``, out              3886.05
+``ts_in[i]``, in                       ``ts_out[i]``, out                     3886.89 + 0.84 i
+=====================================  =====================================  ==========================
+
+So ``chain_*_tdata`` spans 3830.61 to 3883.53 um and the timestamp 3886.89 to
+3926.37 um, each 881.16 um higher than in ``bonham_mpd``. The other pins sit
+on Metal2 at a 1.92 um pitch: 67 on the south edge from x 605.04 to 731.76
+um, with ``core_clk`` at 668.40 um, and 123 on the north edge from x 551.28
+to 785.52 um, with ``hclk`` at 668.40 um.
+
+Place every instance of ``bonham_mpd8`` in R0 (``N``), as for ``bonham_mpd``
+and for the same reasons. Mirrored about its horizontal axis, it would put
+each pin at 3991.68 um less its height.
+
+Next to ``bonham_mpd``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two macros can abut in either order, and their chain and timestamp pins
+then meet pin to pin, provided that the origin of ``bonham_mpd8`` lies
+881.16 um below that of ``bonham_mpd``. ``make check-abutment`` checks this
+on the committed abstracts for all four pairings. For each pairing it
+requires that every chain and timestamp pin on the west macro's east edge
+meets its twin on the east macro's west edge on the same layer, with the
+same width, at the same height after one common offset of the east macro,
+and in the same order.
+
+==================  ==================  ============================  ============================
+West macro          East macro          East origin from west (um)    Shared edge, west y (um)
+==================  ==================  ============================  ============================
+``bonham_mpd``      ``bonham_mpd``      x 1062.24, y 0                0 to 3171.42
+``bonham_mpd8``     ``bonham_mpd8``     x 1334.88, y 0                0 to 3991.68
+``bonham_mpd``      ``bonham_mpd8``     x 1062.24, y -881.16          0 to 3110.52
+``bonham_mpd8``     ``bonham_mpd``      x 1334.88, y +881.16          881.16 to 3991.68
+==================  ==================  ============================  ============================
+
+All 115 pairs line up in each of the four pairings. Beside each other, the
+two macros share 3110.52 um of edge, which holds every chain and timestamp
+pin. The south edge of ``bonham_mpd8`` then lies 881.16 um below that of
+``bonham_mpd``, and its north edge 60.90 um below. In a row that mixes the two
+macros you must do the following.
+
+- Place every instance in R0, with each ``bonham_mpd8`` origin 881.16 um
+  below each ``bonham_mpd`` origin. The row's south and north edges then step
+  wherever the macro changes.
+- Reach the south and north pins of each instance at its own height, and
+  feed each ingress at its own rate, 4 beats in 15 clocks for ``bonham_mpd``
+  and 8 for ``bonham_mpd8``.
+- Time each mixed link with the models of both macros. The mean ``core_clk``
+  latency of ``bonham_mpd8`` is longer than that of ``bonham_mpd`` at every
+  corner (see "Clocks" above and below), and the difference adds to one side
+  of the link. Feed the ``core_clk`` pin of ``bonham_mpd8`` earlier by that
+  difference, or count it against that side's budget.
+- Write ``INSTANCE`` from the position in the row, as in a row of one macro.
+  The receiver must accept channels 0 to 3 from a ``bonham_mpd`` and 0 to 7
+  from a ``bonham_mpd8``.
+
+Do not align the south edges of the two macros, nor their north edges. The
+chain pins would then lie 881.16 um or 60.90 um apart, and the abstracts
+block every signal layer up to the abutted edges, so no wire can join them
+there. Do not mirror either macro to bring its pins level.
+
+Scan
+~~~~
+
+The scan shift script traced these lengths in the routed netlist of
+``bonham_mpd8`` (``make scan-routed LEVEL=bonham_mpd8``) and shifted through
+all 16 chains with no wrong or unknown bit.
+
+==============  =============  ===========
+Chains          Clock          Flops each
+==============  =============  ===========
+0 to 13         ``core_clk``   1576
+14              ``core_clk``   1566
+15              ``hclk``       89
+==============  =============  ===========
+
+The 23,719 flops shift as in ``bonham_mpd``, at 25 MHz on both clocks with
+``scan_en`` and ``test_mode`` high.
+
+Clocks
+~~~~~~
+
+The figures below are from the project's clock report on the routed layout
+with extracted wires (``make clock-routed LEVEL=bonham_mpd8``), with the
+``sg13g2_buf_8`` of the SDC driving the pin and 5% OCV. The mean latency is
+taken over the 23,630 core registers. The latest arrival and the skew run
+over all 23,640 sinks, the ten SRAM clock pins included. The last column is
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the
+``func`` models on the ``core_clk`` pin.
+
+=======  =============  ===============  ==========  ===============================
+Corner   Mean latency   Latest arrival   Skew        Liberty clock tree path
+         (ns)           (ns)             (ns)        (min / max at zero slew, ns)
+=======  =============  ===============  ==========  ===============================
+slow     2.157          2.403            0.219       2.002 / 2.233
+typ      1.394          1.538            0.132       1.303 / 1.437
+fast     0.968          1.068            0.101       0.903 / 1.004
+=======  =============  ===============  ==========  ===============================
+
+Every figure is within the 3.0 ns of insertion delay and 0.6 ns of skew that
+the specification allows. ``hclk`` reaches 89 registers, with a mean latency of
+0.809, 0.526 and 0.373 ns at the slow, typical and fast corners and a skew
+of at most 0.033 ns.
+
+Power
+~~~~~
+
+The supply pins are TopMetal1 stripes over the full height, 2.2 um wide at
+a pitch of 75.6 um for each net, as in ``bonham_mpd``. There are 17 for
+``VDD`` and 18 for ``VSS``.
+
+=======  ===========================  ======================
+Net      Stripe centres, x (um)       Span, y (um)
+=======  ===========================  ======================
+VDD      61.5 + 75.6 k, k = 0 to 16   7.34 to 3984.34
+VSS      23.7 + 75.6 k, k = 0 to 17   6.93 to 3984.75
+=======  ===========================  ======================
+
+Join the chip's grid to every stripe with TopMetal2 straps, as for
+``bonham_mpd``.
+
+.. power figure: filled in from the whole sign-off run
+
+The static drops of the macro and the chip add, as for ``bonham_mpd``.
+
+.. static drop: filled in from the whole sign-off run

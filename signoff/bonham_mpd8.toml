@@ -157,3 +157,10 @@ built = "build/bonham_mpd8/views/bonham_mpd8_*.lib"
 [[rebuilt]]
 committed = "views/bonham_mpd8_*.sdc"
 built = "build/bonham_mpd8/views/bonham_mpd8_*.sdc"
+
+# Abutment: one east timestamp pin of the derivative's abstract moved off its place against bonham_mpd's west twin
+[[fault]]
+name = "abutment_moved_pin"
+build = "python3 tests/cases/faults/lef_moved_twin.py build/bonham_mpd8/views/bonham_mpd8.lef"
+command = "python3 flow/check_abutment.py --west build/bonham_mpd8/views/bonham_mpd8.lef bonham_mpd8 --east views/bonham_mpd.lef bonham_mpd"
+says = "FAIL no single offset of the bonham_mpd origin aligns the 115 pairs"
