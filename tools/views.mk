@@ -37,7 +37,17 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEWS_WORK)/i
 	@test -s $(VIEWS_DIR)/$(DESIGN_NAME).lef && test -s $(VIEWS_DIR)/$(DESIGN_NAME).v
 	sed -i '1s|^# generated-by: .*|# Abstract of the routed $(DESIGN_NAME), written by make views|' $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
-# Parasitics, one corner a session
+# Parasitics, one corner a session, from the layout tool's extraction, or copied from sign-off's
+# The copy gets a fixed date line, so that the view rebuilds to the same bytes.
+VIEWS_SPEF_SOURCE ?= layout
+ifeq ($(VIEWS_SPEF_SOURCE),signoff)
+define views_parasitics
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef: $(BUILD_DIR)/signoff/extraction_views/$(DESIGN_NAME)_$(1).spef
+	@mkdir -p $$(@D)
+	sed '/^\*DATE /s/.*/*DATE "from the sign-off extraction"/' $$< > $$@
+	@test -s $$@
+endef
+else
 define views_parasitics
 $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DB)
 	@mkdir -p $(VIEWS_WORK)/$(1)
@@ -47,6 +57,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DB)
 	    $(VIEWS_TOOL) -log $(VIEWS_WORK)/$(1)/log flow/views.tcl
 	@test -s $$@
 endef
+endif
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_parasitics,$(corner))))
 
 # Timing models, one mode and corner a session
@@ -108,7 +119,7 @@ $(SIGNOFF_VIEWS) &: $(SIGNOFF_EXTRACTION)
 	cp $(SIGNOFF_EXTRACTION_DIR)/parasitics/$(SIGNOFF_CORNER_fast).spef $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 
 # Port timing of each model against flat timing on the layout tool's SPEFs and on sign-off's, side by side
-VIEWS_EXTRACTIONS := layout signoff
+VIEWS_EXTRACTIONS ?= layout signoff
 VIEWS_CHECK_SIGNOFF := $(VIEWS_CHECK_COMMON) --extractions $(VIEWS_EXTRACTIONS) \
     --signoff-netlist $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME).v --signoff-report $(SIGNOFF_VIEWS_DIR)/report.json \
     --signoff-layout $(ROUTED_DEF) \
