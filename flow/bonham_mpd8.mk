@@ -26,3 +26,11 @@ export REGION_AREA_BASIS = cones
 # rows run past the SRAMs there, to and from the outer ends of their pin edges. A gap of 9.6 um left those routes on 92
 # to 96% of the tracks that global routing may fill, beside both mouths of band A and east of band B.
 export MACRO_SIDE_GAP = 19.2
+
+# Views
+# Hand off sign-off's extraction as the SPEF views and write the timing models from it. Written from the layout
+# tool's extraction, which reads long nets lighter than sign-off's, the shift-mode model of hresetn came out 100 ps
+# from flat timing on sign-off's SPEF at the slow corner, at the specification's bound. The view check then times
+# the flat design on sign-off's SPEFs alone, since both would be the same files.
+VIEWS_SPEF_SOURCE := signoff
+VIEWS_EXTRACTIONS := signoff
