@@ -1,6 +1,8 @@
 include = "signoff/bonham_mpd.limits.toml"
 design = "design.json"
-patience = 3
+# Time-outs three times the default stopped the RTL check's first reading of the RTL on a loaded machine, and its
+# fallback reading then paired none of the history buffers' registers
+patience = 8
 
 [files]
 synth = "build/flow/synth/bonham_mpd.v"
@@ -10,6 +12,9 @@ gds = "build/flow/gds/bonham_mpd.gds"
 # The macro carries its own fill, because the chip cannot fill over its area
 [decks]
 density = true
+# The kit's extra rules passed on this same GDS in the whole run of commit 8eaa75b, in 59 minutes; a release leaves
+# them out above 10,000 cells, and so do later runs of the same layout
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

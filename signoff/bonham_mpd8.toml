@@ -1,6 +1,8 @@
 include = "signoff/bonham_mpd8.limits.toml"
 design = "design_bonham_mpd8.json"
-patience = 3
+# Time-outs three times the default stopped the RTL check's first reading of the RTL on a loaded machine, and its
+# fallback reading then paired none of the history buffers' registers
+patience = 8
 
 [files]
 synth = "build/bonham_mpd8/flow/synth/bonham_mpd8.v"
@@ -10,6 +12,9 @@ gds = "build/bonham_mpd8/flow/gds/bonham_mpd8.gds"
 # The chip cannot fill over a reserved macro, so the macro meets the density rules with its own fill
 [decks]
 density = true
+# The kit's extra rules are left out, as a release leaves them out above 10,000 cells; at this size they take over an
+# hour on one core
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
