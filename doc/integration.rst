@@ -12,9 +12,9 @@ carries the row's time from the west end. The function is in the BONHAM-MPD
 specification, and the ports and registers are in the BONHAM-MPD interface
 specification.
 
-The figures of ``bonham_mpd`` come from its closed layout, the routed repair
-stage of commit a682538, and its whole sign-off run (run records "Whole
-sign-off of the closed layout" and "Worst paths of the closed layout"). The
+The figures of ``bonham_mpd`` come from release 1.0.1, the routed repair
+stage of commit 99c90f4, and its whole sign-off run (run records "Release
+1.0.1" and "Worst paths of the closed layout"). The
 pins are placed from the floorplan settings alone, so their offsets are the
 same in every layout built from this floorplan.
 
@@ -160,21 +160,21 @@ shift    25 MHz (40 ns)         25 MHz (40 ns)        1          1
 =======  =====================  ====================  =========  =========
 
 Your tree must balance against the macro's own ``core_clk`` insertion delay.
-The figures below are for the closed layout (commit a682538, routed repair
+The figures below are for release 1.0.1 (commit 99c90f4, routed repair
 stage), with the SDC's ``sg13g2_buf_8`` driving the pin and 5% OCV. The mean
 latency is the mean over the 14,870 core registers of the arrival midway
 between early and late, which is also where the port budgets count from. The
 latest arrival and the skew run over all 14,876 sinks, the six SRAM clock
-pins included; those are placed up to 0.24 ns ahead of their capture
+pins included; those are placed up to 0.07 ns ahead of their capture
 registers on purpose.
 
 =======  =============  ===============  ==========  ===============================
 Corner   Mean latency   Latest arrival   Skew        Liberty clock tree path
          (ns)           (ns)             (ns)        (min / max at zero slew, ns)
 =======  =============  ===============  ==========  ===============================
-slow     1.947          2.164            0.265       1.719 / 1.993
-typ      1.229          1.363            0.152       1.107 / 1.259
-fast     0.827          0.924            0.098       0.763 / 0.861
+slow     1.845          2.057            0.204       1.675 / 1.876
+typ      1.174          1.298            0.116       1.077 / 1.195
+fast     0.797          0.878            0.083       0.732 / 0.816
 =======  =============  ===============  ==========  ===============================
 
 The first three columns are the project's clock report (``make
@@ -184,8 +184,8 @@ corner. The last column is the ``min_clock_tree_path`` and
 pin. The specification allows at most 3.0 ns of insertion delay and 0.6 ns
 of skew at every corner.
 
-``hclk`` reaches 89 registers, with a mean latency of 0.299, 0.193 and
-0.133 ns at the slow, typical and fast corners and a skew of at most 0.004 ns.
+``hclk`` reaches 89 registers, with a mean latency of 0.290, 0.184 and
+0.125 ns at the slow, typical and fast corners and a skew of at most 0.005 ns.
 
 Resets
 ------
@@ -281,15 +281,15 @@ The specification allows 3% static drop on each rail, and the drops of the
 macro and the chip add. The macro takes 0.5% (6 mV at 1.2 V) and the chip
 2.5% (30 mV), counted from the chip's supply to the macro's stripes. The
 chip's share includes the stripes between its straps. Sign-off measured
-0.10% (1.17 mV) inside the macro at the typical corner and the workload
+0.12% (1.49 mV) inside the macro at the typical corner and the workload
 power, with every stripe fed as an ideal supply, so the macro's share is
-about five times its measured drop.
+about four times its measured drop.
 
-``bonham_mpd`` draws 131.2 mW at the typical corner (24.0 mW of it in the
-clock and 8.8 mW in the SRAMs), at the activity of the testbench's sustained
+``bonham_mpd`` draws 131.1 mW at the typical corner (23.6 mW of it in the
+clock and 8.7 mW in the SRAMs), at the activity of the testbench's sustained
 workload run, which delivers the rated input of 4 beats in 15 clocks (run
-record "Whole sign-off of the closed layout"). Glitch power is left out of
-that figure. Six instances at that load draw about 787 mW.
+record "Release 1.0.1"). Glitch power is left out of that figure. Six
+instances at that load draw about 787 mW.
 
 Keep-outs and routing over the macro
 ------------------------------------

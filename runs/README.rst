@@ -133,3 +133,91 @@ or the placed design area.
      - 0
      - 3,368,809 (die)
      - ``release_1.0.rst``
+   * - capture registers at the SRAM pins
+     - 1b78139
+     - 4
+     - routed repair
+     - +0.335 (flow)
+     - 0
+     - +0.044 (flow), fast
+     - 1 edge over capacity in the final table
+     - 0
+     - 3,368,809 (die)
+     - ``capture_registers.rst``
+   * - density of the 1.0 GDS, then with fill
+     - a682538, 0cd4adc
+     - 4
+     - DRC with density rules
+     -
+     -
+     -
+     -
+     - 12 rules, then 1 (TM2.c)
+     - 3,368,809 (die)
+     - ``density_fill.rst``
+   * - trial synthesis, derivative
+     - 20f4dee
+     - 8
+     - synthesis
+     - -1.70 (estimate)
+     -
+     -
+     -
+     -
+     - 2,920,479
+     - ``trial_synthesis_8ch.rst``
+   * - global route, derivative
+     - 3561abe
+     - 8
+     - global route
+     - +0.187
+     - 0
+     - -0.427 before repair
+     - 0
+     -
+     - 5,328,414 (die)
+     - ``floorplan_8ch.rst``
+   * - bench at 8 channels
+     - 575ddbf
+     - 8
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_8ch.rst``
+   * - routed derivative, sign-off timing
+     - 3d361f5
+     - 8
+     - routed repair
+     - +0.146 (flow), +0.244 (sign-off)
+     - 0
+     - +0.055 (flow), +0.052 (sign-off), fast
+     - 0
+     - 0
+     - 5,328,414 (die)
+     - ``lane_context_8ch.rst``, ``band_routing_8ch.rst``, ``chain_hop_8ch.rst``, ``worst_paths.rst``
+   * - release 1.0.1, clean clone, first run
+     - 8eaa75b
+     - 4
+     - sign-off, SIGNOFF FAIL (rtl timed out; drc open on TM2.c)
+     - +0.410
+     - 0
+     - +0.022 (fast, both modes)
+     - 0
+     - 1 open (TM2.c)
+     - 3,368,809 (die)
+     - ``release_1.0.1.rst``
+   * - release 1.0.1, clean clone, sign-off again
+     - 99c90f4
+     - 4
+     - sign-off, SIGNOFF OPEN (TM2.c)
+     - +0.410
+     - 0
+     - +0.022 (fast, both modes)
+     - 0
+     - 1 open (TM2.c)
+     - 3,368,809 (die)
+     - ``release_1.0.1.rst``

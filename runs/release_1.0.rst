@@ -1,8 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 of BONHAM-MPD is the layout of commit a682538 (RTL of cf05cf2),
-released from commit 19a5983. On 2026-12-21, ``make signoff
+Release 1.0 of BONHAM-MPD is commit 19a5983, which holds the layout of
+commit a682538 (RTL of cf05cf2). Check it out with::
+
+    git checkout 19a5983
+
+No repository tag names the release: its commit does. On 2026-12-21, ``make signoff
 SIGNOFF_FLAGS=--release`` ran on a clean clone of 19a5983 beside the shared
 lock, from synthesis to the verdict, in 47 minutes 36 seconds on this
 machine. It rebuilt the layout bit for bit (the routed DEF's SHA-256 equals

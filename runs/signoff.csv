@@ -3,16 +3,16 @@ bonham_mpd,bench_channel_samples_per_15_clocks,8
 bonham_mpd,bench_cycles,46037
 bonham_mpd,bench_snapshot_packet_clocks,262
 bonham_mpd,bench_worst_blind_clocks,515
-bonham_mpd,cell_area_um2,1.89608e+06
+bonham_mpd,cell_area_um2,1.88995e+06
 bonham_mpd,core_area_um2,3.32245e+06
 bonham_mpd,die_area_um2,3.36881e+06
 bonham_mpd,excepted_endpoints,30302
 bonham_mpd,exceptions,10
-bonham_mpd,hold_slack_ns,0.045665
+bonham_mpd,hold_slack_ns,0.022032
 bonham_mpd,max_delays_ns,46.667
 bonham_mpd,period_ns,6.667
-bonham_mpd,power_mw,131.224
-bonham_mpd,setup_slack_ns,0.223801
+bonham_mpd,power_mw,131.092
+bonham_mpd,setup_slack_ns,0.409862
 bonham_mpd,synth_cells,99927
 bonham_mpd,timed_endpoints,90470
-bonham_mpd,wire_length_um,5.23348e+06
+bonham_mpd,wire_length_um,5.25046e+06

@@ -1,90 +1,77 @@
 Worst paths of the closed layout
 ================================
 
-The paths below are from the whole sign-off run on the layout of commit
-a682538 (routed repair stage, ``build/flow/eco``), read from its reports
-``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. ``flow/path_summary.py``
-condensed each path: depth counts the cells between the launching register
-and the capturing pin, data is the delay from the launching clock pin to the
-data pin, and the clock figures are the arrivals at the launching and
-capturing pins (late and early, with 5% OCV).
+The paths below are from the whole sign-off run of release 1.0.1 (the
+routed repair stage of commit 99c90f4, run on a clean clone), read from its
+reports ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``.
+``flow/path_summary.py`` condensed each path: depth is the script's count,
+which takes in the capturing pin, data is the delay from the launching clock
+pin to the data pin, and the clock figures are the arrivals at the launching
+and capturing pins (late and early, with 5% OCV). The layout of release 1.0
+(a682538) is given for comparison where its figures differ.
 
 Setup, slow corner, func
 ------------------------
 
-==  =======  =====  ===========  =============================================  ===========================================
-#   Slack    Depth  Data (ns)    From                                           To
-==  =======  =====  ===========  =============================================  ===========================================
-1   +0.224   37     5.864        ``g_lane[0].u_corr_lane.delta_channel[0]``     ``g_lane[0].u_corr_lane.sum_quarter_imag[4][16]``
-2   +0.225   5      5.762        ``g_history[1].u_history.u_sram`` (read)       ``g_history[1].u_history.captured[19]``
-3   +0.229   37     5.832        ``g_lane[0].u_corr_lane.shift_half_real[0][0]``  ``g_lane[0].u_corr_lane.round_magnitude[20]``
-4   +0.240   37     5.847        ``g_lane[0].u_corr_lane.delta_channel[0]``     ``g_lane[0].u_corr_lane.sum_quarter_imag[4][18]``
-5   +0.240   37     5.847        ``g_lane[0].u_corr_lane.delta_channel[0]``     ``g_lane[0].u_corr_lane.sum_quarter_imag[4][17]``
-==  =======  =====  ===========  =============================================  ===========================================
+==  =======  =====  =========  ===============================================  ================================================
+#   Slack    Depth  Data (ns)  From                                             To
+==  =======  =====  =========  ===============================================  ================================================
+1   +0.410   31     5.586      ``u_pfb.line[0][0][4][1]``                       ``u_pfb.product_real[0][5][30]``
+2   +0.411   29     5.656      ``g_lane[0].u_corr_lane.input_lag64[0]``         ``g_lane[0].u_corr_lane.product_lag64_ii[30]``
+3   +0.413   34     5.559      ``g_lane[0].u_corr_lane.delta_channel[1]``       ``g_lane[0].u_corr_lane.sum_quarter_real[6][16]``
+4   +0.413   30     5.524      ``g_lane[0].u_corr_lane.input_lag64[18]``        ``g_lane[0].u_corr_lane.product_old_iq[25]``
+5   +0.415   32     5.537      ``u_pfb.product_imag[0][6][1]``                  ``u_pfb.partial_imag[0][1][32]``
+==  =======  =====  =========  ===============================================  ================================================
 
-What limits each:
+On the 1.0 layout the worst setup slack was +0.224 ns, on the lane's
+``delta_channel`` fanout into the quarter sums, and an SRAM read through four
+repeaters came second at +0.225 ns. With the capture registers fixed at the
+SRAM pins, no read path is among the five worst, so every read path has more
+than +0.415 ns. The worst slack is now shared by three kinds of path within
+5 ps:
 
-1, 4, 5. The first cycle of the lane's context loop. ``delta_channel`` selects
-   the channel's 512-bit window out of four banks, and the window's newest
-   samples feed the four-operand sums of the sign-quantized cross-correlation.
-   The select's buffer tree takes 0.92 ns (``rebuffer`` inverters from 2.379
-   to 3.302 ns), the 4:1 select about 0.5 ns, and the 19-bit sum the rest,
-   a ripple of ``a21oi`` stages that holds 1.50 ns of the path. The capture
-   clock arrives 0.164 ns before the launch clock.
+1, 5. The polyphase filter's products and partial sums: a 16 by 16 multiply
+   whose ``a21oi`` carry stages hold 1.8 to 2.2 ns of the path.
 
-2. An SRAM read. ``A_DOUT[19]`` leaves the SRAM 5.465 ns after its clock, and
-   the capture register is reached through four ``inv_8`` repeaters (0.29 ns)
-   because placement put it away from the pin. The clock pin of the SRAM
-   arrives 2.038 ns late against 1.844 ns early at the register.
+2, 4. The lane's lag products ahead of the context loop, the same multiplier
+   structure on the lag-64 sample.
 
-3. The third loop cycle: the sum of two 21-bit half sums, its magnitude and
-   the 22-bit sum of the two magnitudes, three carry chains in series
-   (``a21o`` stages hold 1.82 ns of the path).
+3. The first cycle of the lane's context loop, from ``delta_channel``
+   through the 4:1 window select into the quarter sums, the path that was
+   worst on the 1.0 layout. It gained 0.189 ns, mostly because the lane's
+   registers no longer share rows with the capture registers that placement
+   used to pull into it.
 
-Excerpt of path 3 from ``setup.rpt``::
-
-    2.0101 ^ g_lane[0].u_corr_lane.shift_half_real[0][0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-    2.4343 v g_lane[0].u_corr_lane.shift_half_real[0][0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-    ...
-    7.8417 v g_lane[0].u_corr_lane.round_magnitude[20]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
-    8.4952 ^ g_lane[0].u_corr_lane.round_magnitude[20]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-   -0.2000    clock uncertainty
-    0.1151    clock reconvergence pessimism
-   -0.3401    library setup time
-    8.0702    data required time
-
-Next on the worst path: copy the ``delta_channel`` register once for each of
-the four window banks (the layout tool's ``repair_timing -copy_registers``,
-with sign-off's register check told of the copies), which takes the 0.92 ns
-buffer tree down to one level of fanout, and, were the RTL opened, form the
-quarter sums as a carry-save tree with one carry-propagate adder at the end.
-Neither was tried, because the path meets the target with 0.224 ns to spare
-and the RTL is frozen.
+Next on the worst path: the three kinds stand within 5 ps, so a fix to one
+moves the figure by that much only. The filter's and the lane's multipliers
+would gain most from a Booth-encoded or carry-save product with one final
+adder, which needs the RTL opened; without it, sizing the ``a21oi`` carry
+chains up in a routed repair round aimed at setup is the step left. The
+``delta_channel`` copy per window bank, the next step on the 1.0 layout,
+stays open for the third.
 
 Hold, fast corner, func and shift
 ---------------------------------
 
-The five worst hold paths are the same in both modes, because shift mode
-changes only the clocks' periods, the case values of ``scan_en`` and
-``test_mode`` and the port budgets, and every one of these paths ends at an
+The five worst hold paths are the same in both modes and all end at an
 SRAM's write data.
 
-==  =======  =====  ==========  =============================================  ==========================================
-#   Slack    Depth  Data (ns)   From                                           To
-==  =======  =====  ==========  =============================================  ==========================================
-1   +0.046   2      0.383       ``u_event_merge.port_data[7]``                 ``u_event_merge.queue_lo`` ``A_DIN[7]``
-2   +0.065   3      0.490       ``u_event_merge.port_data[4]``                 ``u_event_merge.queue_lo`` ``A_DIN[4]``
-3   +0.072   4      0.459       ``u_event_merge.port_data[17]``                ``u_event_merge.queue_lo`` ``A_DIN[17]``
-4   +0.077   3      0.497       ``u_event_merge.port_data[0]``                 ``u_event_merge.queue_lo`` ``A_DIN[0]``
-5   +0.087   3      0.487       ``g_history[3].u_history.sram_write_data[26]`` ``g_history[3].u_history.u_sram`` ``A_DIN[26]``
-==  =======  =====  ==========  =============================================  ==========================================
+==  =======  =====  =========  ===============================================  ================================================
+#   Slack    Depth  Data (ns)  From                                             To
+==  =======  =====  =========  ===============================================  ================================================
+1   +0.022   3      0.368      ``u_event_merge.port_data[17]``                  ``u_event_merge.queue_lo`` ``A_DIN[17]``
+2   +0.039   3      0.396      ``u_event_merge.port_data[16]``                  ``u_event_merge.queue_lo`` ``A_DIN[16]``
+3   +0.073   3      0.487      ``u_event_merge.port_data[47]``                  ``u_event_merge.queue_hi`` ``A_DIN[15]``
+4   +0.074   3      0.421      ``u_event_merge.port_data[18]``                  ``u_event_merge.queue_lo`` ``A_DIN[18]``
+5   +0.077   3      0.474      ``g_history[2].u_history.sram_write_data[21]``   ``g_history[2].u_history.u_sram`` ``A_DIN[21]``
+==  =======  =====  =========  ===============================================  ================================================
 
-The SRAM's hold requirement at its data pins is 0.25 to 0.34 ns after its
-clock at the fast corner, and its clock arrives 0.08 ns after the write
-register's, so each path carries buffers or delay cells. Path 2 is the one
-that sign-off found 5.5 ps short before the routed repair. The worst hold
-path that does not end at an SRAM is ``scan_in[15]`` to
-``u_reg_bridge.req_wdata[12]`` at +0.097 ns.
+The SRAM's hold requirement at its data pins is 0.27 to 0.34 ns after its
+clock at the fast corner, and its clock arrives about 0.07 ns after the write
+register's, so each path carries a buffer or a delay cell. The worst is
+24 ps thinner than on the 1.0 layout (+0.046 ns). The routed repair aims
+hold 50 ps clear on the layout tool's extraction, which at the fast corner
+reads these short nets heavier than sign-off's.
 
 Clock figures
 -------------
@@ -92,19 +79,16 @@ Clock figures
 ========================================  ==========  ==========  ==========
 Figure                                    Slow        Typical     Fast
 ========================================  ==========  ==========  ==========
-Mean ``core_clk`` latency, registers      1.947       1.229       0.827
-Latest ``core_clk`` arrival (insertion)   2.164       1.363       0.924
-``core_clk`` skew, with SRAM clock pins   0.265       0.152       0.098
-Mean ``hclk`` latency                     0.299       0.193       0.133
-Port register skew, ``core_clk``          0.070       0.041       0.034
+Mean ``core_clk`` latency, registers      1.845       1.174       0.797
+Latest ``core_clk`` arrival (insertion)   2.057       1.298       0.878
+``core_clk`` skew, with SRAM clock pins   0.204       0.116       0.083
 ========================================  ==========  ==========  ==========
 
-All in ns. The mean latencies and port register skew are sign-off's
-figures; the insertion and skew with SRAM clock pins are the project's clock
-report on the same DEF, whose mean latencies equal sign-off's at each
-corner. Sign-off's own skew figure is 0.227 ns and its worst clock-pin slew
-at the typical corner 55.5 ps. The limits are 3.0 ns of insertion delay and
-0.6 ns of skew.
+All in ns, from the project's clock report on the routed DEF (``make
+clock-routed``), which gave the same figures in the clean clone. The limits
+are 3.0 ns of insertion delay and 0.6 ns of skew. Every SRAM clock lies
+between 0.067 ns ahead of and 0.017 ns behind its capture registers at the
+slow corner.
 
 Eight-channel derivative
 ------------------------
