@@ -522,8 +522,15 @@ VSS      23.7 + 75.6 k, k = 0 to 17   6.93 to 3984.75
 Join the chip's grid to every stripe with TopMetal2 straps, as for
 ``bonham_mpd``.
 
-.. power figure: filled in from the whole sign-off run
+``bonham_mpd8`` draws 206.0 mW at the typical corner (35.9 mW of it in the
+clock and 17.0 mW in the SRAMs), at the activity of the testbench's sustained
+workload run at 8 beats in 15 clocks. This figure is from a sign-off run of
+the layout checks of commit 3d361f5, not from a whole sign-off run, and
+glitch power is left out of it.
 
 The static drops of the macro and the chip add, as for ``bonham_mpd``.
 
-.. static drop: filled in from the whole sign-off run
+Sign-off measured 0.17% (2.05 mV) inside the macro at the typical corner
+and the workload power, with every stripe fed as an ideal supply, so the
+macro's share of 0.5% leaves about three times its measured drop, and the
+chip keeps 2.5%.

@@ -221,3 +221,14 @@ or the placed design area.
      - 1 open (TM2.c)
      - 3,368,809 (die)
      - ``release_1.0.1.rst``
+   * - derivative, layout checks of sign-off
+     - 3d361f5
+     - 8
+     - sign-off ``--only`` layout checks: 15 pass, drc open on TM2.c
+     -
+     -
+     -
+     - 0
+     - 1 open (TM2.c)
+     - 5,328,414 (die)
+     - this table; ``README.rst``
