@@ -232,3 +232,14 @@ or the placed design area.
      - 1 open (TM2.c)
      - 5,328,414 (die)
      - this table; ``README.rst``
+   * - derivative, first whole sign-off
+     - bdf0fcb (layout of 3d361f5)
+     - 8
+     - sign-off, SIGNOFF FAIL (record had no row; drc open on TM2.c)
+     - +0.244
+     - 0
+     - +0.052 (fast, both modes)
+     - 0
+     - 1 open (TM2.c)
+     - 5,328,414 (die)
+     - ``signoff_first_8ch.rst``
