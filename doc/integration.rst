@@ -524,9 +524,9 @@ Join the chip's grid to every stripe with TopMetal2 straps, as for
 
 ``bonham_mpd8`` draws 206.0 mW at the typical corner (35.9 mW of it in the
 clock and 17.0 mW in the SRAMs), at the activity of the testbench's sustained
-workload run at 8 beats in 15 clocks. This figure is from a sign-off run of
-the layout checks of commit 3d361f5, not from a whole sign-off run, and
-glitch power is left out of it.
+workload run at 8 beats in 15 clocks. This figure is from the whole
+sign-off run of the frozen layout (run record "First whole sign-off of the
+eight-channel derivative"), and glitch power is left out of it.
 
 The static drops of the macro and the chip add, as for ``bonham_mpd``.
 
