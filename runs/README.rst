@@ -243,3 +243,25 @@ or the placed design area.
      - 1 open (TM2.c)
      - 5,328,414 (die)
      - ``signoff_first_8ch.rst``
+   * - release 2.0, clean clone, ``bonham_mpd``
+     - bdf0fcb
+     - 4
+     - sign-off ``--release``, SIGNOFF FAIL (TM2.c alone)
+     - +0.410
+     - 0
+     - +0.022 (fast, both modes)
+     - 0
+     - 1 (TM2.c)
+     - 3,368,809 (die)
+     - ``release_2.0.rst``
+   * - release 2.0, clean clone, ``bonham_mpd8``
+     - dde9d33
+     - 8
+     - sign-off ``--release``, SIGNOFF FAIL (TM2.c alone)
+     - +0.244
+     - 0
+     - +0.052 (fast, both modes)
+     - 0
+     - 1 (TM2.c)
+     - 5,328,414 (die)
+     - ``release_2.0.rst``
