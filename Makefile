@@ -68,6 +68,45 @@ check-abutment: flow/check_abutment.py flow/check_lef.py views/bonham_mpd.lef vi
 	    $(PYTHON) flow/check_abutment.py --west views/$$west.lef $$west --east views/$$east.lef $$east || status=1; \
 	done; exit $$status
 
+# The kit's density rules on the final GDS, a recorded check beside sign-off
+.PHONY: density-check extra-rules
+density-check: gds
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_density.toml --only drc --out build/signoff/density_$(DESIGN_NAME)
+
+# The kit's extra rules on the final GDS, from a copy of the shared settings with them turned on and a longer patience.
+# At the derivative's size one rule part ran for over 83 minutes, so run this alone.
+EXTRA_RULES_PATIENCE ?= 30
+EXTRA_RULES_DIR := build/signoff/extra_rules_$(DESIGN_NAME)
+extra-rules: gds
+	mkdir -p $(dir $(EXTRA_RULES_DIR))
+	grep -q '^patience = ' signoff/$(DESIGN_NAME).base.toml
+	grep -q '^extra_rules = false' signoff/$(DESIGN_NAME).base.toml
+	sed -e 's/^patience = .*/patience = $(EXTRA_RULES_PATIENCE)/' -e 's/^extra_rules = false/extra_rules = true/' \
+	    signoff/$(DESIGN_NAME).base.toml > $(EXTRA_RULES_DIR).toml
+	$(SIGNOFF) run $(EXTRA_RULES_DIR).toml --only drc --out $(EXTRA_RULES_DIR)
+
+# Timing with the fill counted, on a copy of the routed DEF in which every metal fill piece of the final GDS is a wire of
+# a grounded net. Sign-off's extraction leaves out fill that the database holds as fill, but counts grounded wires.
+# Grounded fill gives each net at least the capacitance that the real, floating fill gives it.
+.PHONY: fill-timing
+FILL_GROUND_DIR := build/signoff/fill_ground_$(DESIGN_NAME)
+FILL_GROUND_DEF := $(FILL_GROUND_DIR)/$(DESIGN_NAME).def
+$(FILL_GROUND_DEF): $(GDS_FILE) $(ROUTED_DB) flow/fill_ground.py flow/fill.py
+	@mkdir -p $(@D)
+	$(GDS_PYTHON) flow/fill_ground.py --def $(ROUTED_DEF) --gds $(GDS_FILE) --top $(DESIGN_NAME) --out $@
+
+fill-timing: $(FILL_GROUND_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v
+	grep -q '^def = ' signoff/$(DESIGN_NAME).base.toml
+	sed 's|^def = .*|def = "$(FILL_GROUND_DEF)"|' signoff/$(DESIGN_NAME).base.toml > $(FILL_GROUND_DIR)/config.toml
+	$(SIGNOFF) run $(FILL_GROUND_DIR)/config.toml -j $(VIEWS_THREADS) --only parasitics,slack,clocks --out $(FILL_GROUND_DIR)/run
+	@mkdir -p $(FILL_GROUND_DIR)/extraction
+	cp $(FILL_GROUND_DIR)/run/report.json $(FILL_GROUND_DIR)/extraction/report.json
+	cp $(FILL_GROUND_DIR)/run/layout/final.v $(FILL_GROUND_DIR)/extraction/$(DESIGN_NAME).v
+	$(foreach corner,slow typ fast,cp $(FILL_GROUND_DIR)/run/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	    $(FILL_GROUND_DIR)/extraction/$(DESIGN_NAME)_$(corner).spef &&) true
+	$(MAKE) check-views-signoff-built VIEWS_EXTRACTIONS=signoff SIGNOFF_VIEWS_DIR=$(FILL_GROUND_DIR)/extraction \
+	    VIEWS_WORK=$(FILL_GROUND_DIR)/work
+
 # Levels that continuous integration and sign-off build, one after the other
 LEVELS := bonham_mpd bonham_mpd8
 

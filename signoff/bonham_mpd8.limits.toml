@@ -86,3 +86,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_channel_samples_per_15_clocks"
 min = 16
+
+# outline frozen with the derivative's floorplan: 1334.88 by 3991.68 um from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5328404
+max = 5328424

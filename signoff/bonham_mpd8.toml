@@ -1,171 +1,4 @@
-include = "signoff/bonham_mpd8.limits.toml"
-design = "design_bonham_mpd8.json"
-# Time-outs three times the default stopped the RTL check's first reading of the RTL on a loaded machine, and its
-# fallback reading then paired none of the history buffers' registers
-patience = 8
+include = "signoff/bonham_mpd8.base.toml"
 
-[files]
-synth = "build/bonham_mpd8/flow/synth/bonham_mpd8.v"
-def = "build/bonham_mpd8/flow/eco/bonham_mpd8.def"
-gds = "build/bonham_mpd8/flow/gds/bonham_mpd8.gds"
-
-# The chip cannot fill over a reserved macro, so the macro meets the density rules with its own fill
-[decks]
-density = true
-# The kit's extra rules are left out, as a release leaves them out above 10,000 cells; at this size they take over an
-# hour on one core
-extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bonham_mpd.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bonham_mpd.sdc"]
-
-# Scan chains are stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches sixteen chains by location"
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "hresetn"]
-modes = ["func"]
-reason = "each reset pin enters its domain only through reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets from their pins"
-
-# Bridge handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_reg_bridge.ack", "u_core.u_reg_bridge.ack_tag", "u_core.u_reg_bridge.req"]
-reason = "four-phase request and acknowledge with its tag, each through sync_2ff"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_core_reset.stage2", "u_core.u_fabric_reset.stage2"]
-reason = "each side of the bridge sees the other domain's synchronized reset through sync_2ff"
-
-# Bridge data held while the handshake is high
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_reg_bridge.req_write", "u_core.u_reg_bridge.req_addr", "u_core.u_reg_bridge.req_wdata", "u_core.u_reg_bridge.req_tag"]
-reason = "the request word is held while req is high and taken on the core side only after the synchronized req is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_reg_bridge.ack_data"]
-reason = "the read data is held while ack is high and taken on the fabric side only after the synchronized ack is seen"
-
-# Inputs that no register needs
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "a slave of single transfers treats SEQ like NONSEQ, and no register has writable bits above bit 15"
-
-# Outline frozen with the derivative's floorplan: 1334.88 by 3991.68 um from 62% utilization
-[[goal]]
-figure = "die_area_um2"
-min = 5328404
-max = 5328424
-
-# Faults of the project's own checks, each planted in a copy
-
-# Floorplan and scan rules: two east timestamp pins exchanged
-[[fault]]
-name = "floorplan_swapped_twins"
-build = "python3 tests/cases/faults/floorplan_swapped_twins.py build/bonham_mpd8/flow/legalize/bonham_mpd8.def"
-command = "python3 flow/check_floorplan.py --settings flow/config.mk flow/bonham_mpd8.mk --def build/bonham_mpd8/flow/legalize/bonham_mpd8.def --netlist build/bonham_mpd8/flow/synth/bonham_mpd8.v --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
-says = "and ts_out[7] at y"
-needs = ["build/bonham_mpd8/flow/legalize/bonham_mpd8.def", "build/bonham_mpd8/flow/synth/bonham_mpd8.v"]
-
-# Supply connection: the SRAMs' array supply left off VDD
-[[fault]]
-name = "supply_array_pin"
-build = "python3 tests/cases/faults/supply_array_pin.py build/bonham_mpd8/flow/legalize/bonham_mpd8.def"
-command = "env PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2 SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram SRAM_MASTER=RM_IHPSG13_1P_256x32_c2_bm_bist SUPPLY_DEF=build/bonham_mpd8/flow/legalize/bonham_mpd8.def openroad -no_init -no_splash -threads 4 -exit flow/check_supply.tcl"
-says = "VDDARRAY! is not on VDD"
-needs = ["build/bonham_mpd8/flow/legalize/bonham_mpd8.def"]
-
-# Route gate: shift-mode hold left unrepaired
-[[fault]]
-name = "route_shift_hold"
-build = "python3 tests/cases/faults/route_shift_hold.py build/bonham_mpd8/flow/eco/reports/timing.rpt"
-command = "python3 flow/check_route.py --reports build/bonham_mpd8/flow/eco/reports --pending signoff/pending"
-says = "negative hold slack -0.084 ns at shift_fast"
-
-# Clock report: an SRAM clock buffer swapped for a delay cell
-# make's -o marks the routed database as old, so nothing before the report is remade. The report reads the DEF.
-[[fault]]
-name = "clock_sram_delay"
-build = "python3 tests/cases/faults/clock_sram_delay.py build/bonham_mpd8/flow/eco/bonham_mpd8.def --sram 'u_core.g_history\\[3\\].u_history.u_sram.u_macro'"
-command = "make LEVEL=bonham_mpd8 -o build/bonham_mpd8/flow/eco/bonham_mpd8.odb clock-report CLOCK_REPORT_STAGE=eco CLOCK_REPORT_CORNERS=slow THREADS=4"
-says = "FAIL u_core.g_history[3].u_history.u_sram.u_macro clock offset"
-needs = ["build/bonham_mpd8/flow/eco/bonham_mpd8.def"]
-
-# Scan shift: one flop's scan enable tied low
-# scan-shift has no prerequisites, so make runs only the trace and the simulation.
-[[fault]]
-name = "scan_held_enable"
-build = "python3 tests/cases/faults/scan_held_enable.py build/bonham_mpd8/flow/eco/bonham_mpd8.v --flop '\\u_core.g_history[0].u_history.buffer[0][0]$_DFFE_PN0P_'"
-command = "make LEVEL=bonham_mpd8 scan-shift SCAN_NETLIST=build/bonham_mpd8/flow/eco/bonham_mpd8.v SCAN_DIR=build/bonham_mpd8/scan/fault"
-says = "scan: 1 chains failed"
-needs = ["build/bonham_mpd8/flow/eco/bonham_mpd8.v"]
-
-# LEF pin rules: one east timestamp pin moved off its west twin
-[[fault]]
-name = "lef_moved_twin"
-build = "python3 tests/cases/faults/lef_moved_twin.py build/bonham_mpd8/views/bonham_mpd8.lef"
-command = "python3 flow/check_lef.py build/bonham_mpd8/views/bonham_mpd8.lef"
-says = "FAIL ts_out[5] spans y"
-
-# View port timing: one input's setup raised in the slow functional model
-# check-views-built has no prerequisites, so make rebuilds nothing in the copied tree.
-[[fault]]
-name = "views_late_setup"
-build = "python3 tests/cases/faults/views_late_setup.py build/bonham_mpd8/views/bonham_mpd8_func_slow.lib"
-command = "make LEVEL=bonham_mpd8 check-views-built VIEWS_MODES=func VIEWS_CORNERS=slow"
-says = "FAIL func slow: ts_in[5] core_clk setup"
-needs = ["build/bonham_mpd8/views/bonham_mpd8_func_slow.lib", "build/bonham_mpd8/views/bonham_mpd8_slow.spef", "build/bonham_mpd8/views/bonham_mpd8.v"]
-release = true
-
-# View port timing on sign-off's extraction: one input's wire 0.1 pF heavier in its slow SPEF
-# The fault is planted in make's copy of the extraction, because the copied tree leaves out sign-off's run folders.
-[[fault]]
-name = "views_signoff_heavy_wire"
-build = "python3 tests/cases/faults/views_heavy_wire.py build/bonham_mpd8/signoff/extraction_views/bonham_mpd8_slow.spef"
-command = "make LEVEL=bonham_mpd8 check-views-signoff-built VIEWS_MODES=func VIEWS_CORNERS=slow VIEWS_EXTRACTIONS=signoff"
-says = "FAIL func slow sign-off: ts_in[5] core_clk setup"
-needs = ["build/bonham_mpd8/signoff/extraction_views/bonham_mpd8_slow.spef", "build/bonham_mpd8/signoff/extraction_views/bonham_mpd8.v", "build/bonham_mpd8/views/bonham_mpd8_func_slow.lib", "build/bonham_mpd8/views/bonham_mpd8.v", "build/bonham_mpd8/flow/eco/bonham_mpd8.def"]
-
-# Hand-off views kept in the repository
-[[rebuilt]]
-committed = "views/bonham_mpd8.lef"
-built = "build/bonham_mpd8/views/bonham_mpd8.lef"
-
-[[rebuilt]]
-committed = "views/bonham_mpd8_*.lib"
-built = "build/bonham_mpd8/views/bonham_mpd8_*.lib"
-
-[[rebuilt]]
-committed = "views/bonham_mpd8_*.sdc"
-built = "build/bonham_mpd8/views/bonham_mpd8_*.sdc"
-
-# Abutment: one east timestamp pin of the derivative's abstract moved off its place against bonham_mpd's west twin
-[[fault]]
-name = "abutment_moved_pin"
-build = "python3 tests/cases/faults/lef_moved_twin.py build/bonham_mpd8/views/bonham_mpd8.lef"
-command = "python3 flow/check_abutment.py --west build/bonham_mpd8/views/bonham_mpd8.lef bonham_mpd8 --east views/bonham_mpd.lef bonham_mpd"
-says = "FAIL no single offset of the bonham_mpd origin aligns the 115 pairs"
+# The kit's density rules are left out of sign-off. They include TM2.c, a whole-chip density rule on TopMetal2, the
+# layer that the specification leaves to the chip. signoff/bonham_mpd8_density.toml runs them as a recorded check.
