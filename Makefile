@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
+include flow/fill.mk
 include tools/tools.mk
 CONFIG := signoff/$(DESIGN_NAME).toml
 include tools/sim.mk
@@ -105,7 +106,12 @@ fill-timing: $(FILL_GROUND_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIG
 	$(foreach corner,slow typ fast,cp $(FILL_GROUND_DIR)/run/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    $(FILL_GROUND_DIR)/extraction/$(DESIGN_NAME)_$(corner).spef &&) true
 	$(MAKE) check-views-signoff-built VIEWS_EXTRACTIONS=signoff SIGNOFF_VIEWS_DIR=$(FILL_GROUND_DIR)/extraction \
+	    ROUTED_DEF=$(FILL_GROUND_DEF) \
 	    VIEWS_WORK=$(FILL_GROUND_DIR)/work
+	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	    CLOCK_REPORT_DEF=$(FILL_GROUND_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
+	    CLOCK_REPORT_FILE=$(FILL_GROUND_DIR)/clock_$$corner.rpt $(REPORT_TOOL) flow/clock_report.tcl || status=1; \
+	done; exit $$status
 
 # Levels that continuous integration and sign-off build, one after the other
 LEVELS := bonham_mpd bonham_mpd8

@@ -7,6 +7,8 @@ import time
 
 import klayout.db as db
 
+from fill_keepoff import METALS, keep_off_regions
+
 FILL, NOFILL, PIN = 22, 23, 2
 ACTIV, GATPOLY, CONT, TRANS, NWELL, NBULAY, PWELL_BLOCK, NO_METAL_FILL, OUTLINE = (
     (1, 0), (5, 0), (6, 0), (26, 0), (31, 0), (32, 0), (46, 21), (160, 0), (189, 4))
@@ -73,6 +75,14 @@ def main():
                         help="distance of the fill from the west and east, and from the south and north edges (um)")
     parser.add_argument("--keep-out", nargs="*", default=[], help="cells whose outlines get no fill on any layer")
     parser.add_argument("--layers", nargs="*", default=list(LAYERS), choices=list(LAYERS))
+    parser.add_argument("--def", dest="def_file", help="routed DEF, whose port paths and clock network get a wider keep-off")
+    parser.add_argument("--lef", nargs="*", default=[], help="the cells' and SRAMs' LEF, for pin directions")
+    parser.add_argument("--clocks", nargs="*", default=[], help="clock ports")
+    parser.add_argument("--quiet-ports", nargs="*", default=[], help="ports whose paths get the kit's keep-off alone")
+    parser.add_argument("--keep-off-ports", nargs=2, type=float, default=(0.0, 0.0), metavar=("SAME", "ADJACENT"),
+                        help="distance of the fill from the port paths' wires on their own layer and on the layers next to it (um)")
+    parser.add_argument("--keep-off-clocks", nargs=2, type=float, default=(0.0, 0.0), metavar=("SAME", "ADJACENT"),
+                        help="the same for the clock network's wires (um)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -103,6 +113,16 @@ def main():
     cells.merge()
     print(f"fill: outline {outline.to_dtype(dbu)}, {kept.count()} cells kept out", flush=True)
 
+    # Find the wires of the port paths and the clock network
+    protected = []
+    if args.def_file:
+        began = time.time()
+        paths, clock_network, (path_nets, clock_nets, registers) = keep_off_regions(
+            args.def_file, args.lef, args.clocks, args.quiet_ports)
+        protected = [(paths, args.keep_off_ports), (clock_network, args.keep_off_clocks)]
+        print(f"fill: {path_nets} nets on port paths to {registers} registers, {clock_nets} clock nets, in "
+              f"{time.time() - began:.0f} s", flush=True)
+
     broken = []
     for name in args.layers:
         rules = LAYERS[name]
@@ -115,6 +135,13 @@ def main():
         blocked = flat(layout, top, (rules["layer"], NOFILL), reach)
         for layer, distance in rules["clear"].items():
             blocked += flat(layout, top, layer, reach).sized(round(distance / dbu))
+        # Keep further from the protected wires on this layer and on the layers above and below
+        for wires, distances in protected if name in METALS else []:
+            place = METALS.index(name)
+            same, adjacent = (round(value / dbu) for value in distances)
+            blocked += wires[name].sized(same)
+            for neighbour in METALS[max(place - 1, 0):place] + METALS[place + 1:place + 2]:
+                blocked += wires[neighbour].sized(adjacent)
         free -= blocked
         print(f"fill: {name} {free.area() * dbu * dbu:.0f} um2 free", flush=True)
 
