@@ -54,7 +54,7 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
 endef
 
-.PHONY: synth floorplan place placed check-floorplan picture congestion-picture cts clock-report global-route route gds equiv FORCE
+.PHONY: synth floorplan place placed check-floorplan picture congestion-picture cts clock-report global-route route gds equiv mutant-proof FORCE
 
 # Synthesis
 $(FLOW_DIR)/synth/inputs.sha256: FORCE
@@ -166,6 +166,15 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE)/$(DESIGN_NAME).v $(NETLIST)
 	    THREADS=$(EQUIV_THREADS) \
 	    bash tools/equivalence.sh $< $(FLOW_DIR)/equiv_$(EQUIV_STAGE)
 
+# Proof that one drawn mutant changes no port after the minimum reset; only exit 0 passes
+# MUTANT_DRAW is the output folder of a sign-off run of the mutants, MUTANT the number in its mutants.csv.
+MUTANT_DRAW ?= $(BUILD_DIR)/signoff/bench
+MUTANT_PROOF_WALL_S ?= 900
+mutant-proof:
+	@test -n "$(MUTANT)" || { echo "mutant-proof: give MUTANT=NUMBER"; exit 1; }
+	PROOF_THREADS=4 PROOF_WALL_S=$(MUTANT_PROOF_WALL_S) \
+	    bash tools/mutant_proofs/prove.sh $(MUTANT_DRAW) $(MUTANT) $(BUILD_DIR)/mutant_proofs/$(DESIGN_NAME)/m$(MUTANT)
+
 # Detailed route and fill
 route: $(ROUTED_DB)
 
@@ -180,8 +189,10 @@ $(GDS_MERGED): $(ROUTED_DB) flow/merge_gds.py
 
 # Metal and diffusion fill inside the rows' area, none over the SRAMs
 GDS_FILE := $(FLOW_DIR)/gds/$(DESIGN_NAME).gds
-$(GDS_FILE): $(GDS_MERGED) flow/fill.py $(SETTINGS_FILES)
+$(GDS_FILE): $(GDS_MERGED) $(ROUTED_DB) flow/fill.py flow/fill_keepoff.py flow/fill.mk $(SETTINGS_FILES)
 	$(GDS_PYTHON) flow/fill.py --gds $< --top $(DESIGN_NAME) --margin $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
-	    --keep-out $(SRAM_MASTER) --out $@
+	    --keep-out $(SRAM_MASTER) --def $(ROUTED_DEF) --lef $(LEF_FILES) --clocks $(FILL_CLOCKS) \
+	    --quiet-ports $(FILL_QUIET_PORTS) --keep-off-ports $(FILL_KEEP_OFF_PORTS) \
+	    --keep-off-clocks $(FILL_KEEP_OFF_CLOCKS) --out $@
 
 gds: $(GDS_FILE)
