@@ -55,6 +55,9 @@ Mutant    Change                                       Why it is left
                                                        snapshot can start
 108       one bit of ``words_sent`` after a stream     the same as 92
           stuck (``history``)
+all six   see the run record "Mutant survivors after   no proof (exit 2), and
+          the minimum reset"                           no check that the
+                                                       specification allows
 ========  ===========================================  ========================
 
 Survivor 109 of the control draw (the queue's head fetch ignoring a write in
