@@ -92,9 +92,9 @@ extra-rules: gds
 .PHONY: fill-timing
 FILL_GROUND_DIR := build/signoff/fill_ground_$(DESIGN_NAME)
 FILL_GROUND_DEF := $(FILL_GROUND_DIR)/$(DESIGN_NAME).def
-$(FILL_GROUND_DEF): $(GDS_FILE) $(ROUTED_DB) flow/fill_ground.py flow/fill.py
+$(FILL_GROUND_DEF): $(GDS_FILE) $(ROUTED_DB) flow/fill_def.py flow/fill.py
 	@mkdir -p $(@D)
-	$(GDS_PYTHON) flow/fill_ground.py --def $(ROUTED_DEF) --gds $(GDS_FILE) --top $(DESIGN_NAME) --out $@
+	$(GDS_PYTHON) flow/fill_def.py --def $(ROUTED_DEF) --gds $(GDS_FILE) --top $(DESIGN_NAME) --as ground --out $@
 
 fill-timing: $(FILL_GROUND_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v
 	grep -q '^def = ' signoff/$(DESIGN_NAME).base.toml
@@ -111,6 +111,26 @@ fill-timing: $(FILL_GROUND_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIG
 	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
 	    CLOCK_REPORT_DEF=$(FILL_GROUND_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
 	    CLOCK_REPORT_FILE=$(FILL_GROUND_DIR)/clock_$$corner.rpt $(REPORT_TOOL) flow/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# Timing with the fill counted as floating, on the layout tool's extraction of a copy of the routed DEF that holds the
+# fill pieces as fill. The models are held to flat timing on it, and the clock report runs on it at each corner.
+.PHONY: fill-float
+FILL_FLOAT_DIR := $(BUILD_DIR)/fill_float
+FILL_FLOAT_DEF := $(FILL_FLOAT_DIR)/$(DESIGN_NAME).def
+$(FILL_FLOAT_DEF): $(GDS_FILE) $(ROUTED_DB) flow/fill_def.py flow/fill.py
+	@mkdir -p $(@D)
+	$(GDS_PYTHON) flow/fill_def.py --def $(ROUTED_DEF) --gds $(GDS_FILE) --top $(DESIGN_NAME) --as fill --out $@
+
+fill-float: $(FILL_FLOAT_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v flow/fill_extract.tcl
+	FILL_DEF=$(FILL_FLOAT_DEF) FILL_FLOAT_DIR=$(FILL_FLOAT_DIR) $(LAYOUT_TOOL) -log $(FILL_FLOAT_DIR)/extract.log \
+	    flow/fill_extract.tcl
+	@for file in $(notdir $(VIEWS_LIBS) $(VIEWS_SDCS)) $(DESIGN_NAME).v; do \
+	    ln -sfn $(abspath $(VIEWS_DIR))/$$file $(FILL_FLOAT_DIR)/$$file; done
+	$(VIEWS_CHECK_COMMON) --views $(FILL_FLOAT_DIR) --work $(FILL_FLOAT_DIR)/check
+	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	    CLOCK_REPORT_DEF=$(FILL_FLOAT_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
+	    CLOCK_REPORT_FILE=$(FILL_FLOAT_DIR)/clock_$$corner.rpt $(LAYOUT_TOOL) flow/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # Levels that continuous integration and sign-off build, one after the other
