@@ -105,10 +105,9 @@ fill-timing: $(FILL_GROUND_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIG
 	cp $(FILL_GROUND_DIR)/run/layout/final.v $(FILL_GROUND_DIR)/extraction/$(DESIGN_NAME).v
 	$(foreach corner,slow typ fast,cp $(FILL_GROUND_DIR)/run/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    $(FILL_GROUND_DIR)/extraction/$(DESIGN_NAME)_$(corner).spef &&) true
-	$(MAKE) check-views-signoff-built VIEWS_EXTRACTIONS=signoff SIGNOFF_VIEWS_DIR=$(FILL_GROUND_DIR)/extraction \
-	    ROUTED_DEF=$(FILL_GROUND_DEF) \
-	    VIEWS_WORK=$(FILL_GROUND_DIR)/work
-	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	@status=0; $(MAKE) check-views-signoff-built VIEWS_EXTRACTIONS=signoff SIGNOFF_VIEWS_DIR=$(FILL_GROUND_DIR)/extraction \
+	    ROUTED_DEF=$(FILL_GROUND_DEF) VIEWS_WORK=$(FILL_GROUND_DIR)/work || status=1; \
+	for corner in $(CLOCK_REPORT_CORNERS); do \
 	    CLOCK_REPORT_DEF=$(FILL_GROUND_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
 	    CLOCK_REPORT_FILE=$(FILL_GROUND_DIR)/clock_$$corner.rpt $(REPORT_TOOL) flow/clock_report.tcl || status=1; \
 	done; exit $$status
@@ -127,8 +126,8 @@ fill-float: $(FILL_FLOAT_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_
 	    flow/fill_extract.tcl
 	@for file in $(notdir $(VIEWS_LIBS) $(VIEWS_SDCS)) $(DESIGN_NAME).v; do \
 	    ln -sfn $(abspath $(VIEWS_DIR))/$$file $(FILL_FLOAT_DIR)/$$file; done
-	$(VIEWS_CHECK_COMMON) --views $(FILL_FLOAT_DIR) --work $(FILL_FLOAT_DIR)/check
-	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	@status=0; $(VIEWS_CHECK_COMMON) --views $(FILL_FLOAT_DIR) --work $(FILL_FLOAT_DIR)/check || status=1; \
+	for corner in $(CLOCK_REPORT_CORNERS); do \
 	    CLOCK_REPORT_DEF=$(FILL_FLOAT_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
 	    CLOCK_REPORT_FILE=$(FILL_FLOAT_DIR)/clock_$$corner.rpt $(LAYOUT_TOOL) flow/clock_report.tcl || status=1; \
 	done; exit $$status
