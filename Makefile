@@ -121,14 +121,17 @@ $(FILL_FLOAT_DEF): $(GDS_FILE) $(ROUTED_DB) flow/fill_def.py flow/fill.py
 	@mkdir -p $(@D)
 	$(GDS_PYTHON) flow/fill_def.py --def $(ROUTED_DEF) --gds $(GDS_FILE) --top $(DESIGN_NAME) --as fill --out $@
 
-fill-float: $(FILL_FLOAT_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v flow/fill_extract.tcl
-	FILL_DEF=$(FILL_FLOAT_DEF) FILL_FLOAT_DIR=$(FILL_FLOAT_DIR) $(LAYOUT_TOOL) -log $(FILL_FLOAT_DIR)/extract.log \
+# FILL_FLOAT_INPUT=$(ROUTED_DEF) with another FILL_FLOAT_DIR gives the same figures without the fill.
+FILL_FLOAT_INPUT ?= $(FILL_FLOAT_DEF)
+fill-float: $(FILL_FLOAT_INPUT) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v flow/fill_extract.tcl
+	@mkdir -p $(FILL_FLOAT_DIR)
+	FILL_DEF=$(FILL_FLOAT_INPUT) FILL_FLOAT_DIR=$(FILL_FLOAT_DIR) $(LAYOUT_TOOL) -log $(FILL_FLOAT_DIR)/extract.log \
 	    flow/fill_extract.tcl
 	@for file in $(notdir $(VIEWS_LIBS) $(VIEWS_SDCS)) $(DESIGN_NAME).v; do \
 	    ln -sfn $(abspath $(VIEWS_DIR))/$$file $(FILL_FLOAT_DIR)/$$file; done
 	@status=0; $(VIEWS_CHECK_COMMON) --views $(FILL_FLOAT_DIR) --work $(FILL_FLOAT_DIR)/check || status=1; \
 	for corner in $(CLOCK_REPORT_CORNERS); do \
-	    CLOCK_REPORT_DEF=$(FILL_FLOAT_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
+	    CLOCK_REPORT_DEF=$(FILL_FLOAT_INPUT) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
 	    CLOCK_REPORT_FILE=$(FILL_FLOAT_DIR)/clock_$$corner.rpt $(LAYOUT_TOOL) flow/clock_report.tcl || status=1; \
 	done; exit $$status
 
