@@ -326,11 +326,25 @@ View                                             Use
 
 The GDS also carries the fill that the kit's density rules ask for, added
 after the merge by ``flow/fill.py``. It lies on Activ, Metal1 to Metal5 and
-TopMetal1, inside the rows' area and never over an SRAM. There is no fill on
-TopMetal2, which belongs to the chip, so your own straps and fill must bring
-TopMetal2 to the kit's density over the macro. The fill is in the GDS alone.
-The abstract, the netlist and the parasitics do not hold it, and no timing
-run has counted its capacitance.
+TopMetal1, inside the rows' area and never over an SRAM. On the metals it
+keeps 2.5 um from each port's path to its register and 1.0 um from the clock
+network on their own layers, and 2.0 um and 0.6 um on the layers next to
+them, and the kit's 0.42 um from every other wire. The fill is in the GDS
+alone. The abstract, the netlist and the parasitics do not hold it, and the
+models are written without it. Counted as floating fill, it moves the
+models' port arcs by up to 78 ps, apart from the ``shift`` mode's
+``core_rst_n`` arc (run record "Fill and timing").
+
+What the chip owes over the macro:
+
+- The macro draws nothing on TopMetal2.
+- The chip's TopMetal2 straps and fill over the outline count toward the
+  chip's own TopMetal2 density (the kit's rule TM2.c, at least 25% over the
+  chip), in the chip's own density run. The macro's own run leaves TM2.c out.
+- The macro's own layers meet the kit's other density rules by themselves
+  (run record "Metal density and fill"). Estimated from the drawn and fill
+  shapes over the outline: Activ 35.4%, GatPoly 17.9%, Metal1 45.2%, Metal2
+  35.8%, Metal3 36.5%, Metal4 37.3%, Metal5 39.5% and TopMetal1 36.4%.
 
 The Liberty models carry the core clock's insertion delay in three places.
 The setup and hold arcs of each input are set against the ``core_clk`` pin
@@ -534,3 +548,21 @@ Sign-off measured 0.17% (2.05 mV) inside the macro at the typical corner
 and the workload power, with every stripe fed as an ideal supply, so the
 macro's share of 0.5% leaves about three times its measured drop, and the
 chip keeps 2.5%.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The fill follows the rules of ``bonham_mpd``, and the chip owes the same
+over this macro:
+
+- The macro draws nothing on TopMetal2.
+- The chip's TopMetal2 straps and fill over the outline count toward the
+  chip's own TopMetal2 density (TM2.c), in the chip's own density run.
+- The macro's own layers meet the kit's other density rules by themselves
+  (run record "Metal density and fill"). Estimated from the drawn and fill
+  shapes over the outline: Activ 35.5%, GatPoly 17.8%, Metal1 45.3%, Metal2
+  35.8%, Metal3 36.0%, Metal4 37.1%, Metal5 37.9% and TopMetal1 36.3%.
+
+Counted as floating fill, the fill moves the models' port arcs by up to
+73 ps, apart from the ``shift`` mode's ``core_rst_n`` arc (run record "Fill
+and timing").

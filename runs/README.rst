@@ -265,3 +265,36 @@ or the placed design area.
      - 1 (TM2.c)
      - 5,328,414 (die)
      - ``release_2.0.rst``
+   * - fill counted as grounded, fill at the kit's spacing, ``bonham_mpd``
+     - d3920ad
+     - 4
+     - sign-off timing on a copy of the routed DEF
+     - +0.127
+     - 0
+     - +0.085 (fast, both modes)
+     - not run
+     - not run
+     - 3,368,809 (die)
+     - ``fill_timing.rst``
+   * - fill counted as grounded, final fill, ``bonham_mpd``
+     - a44f3a4
+     - 4
+     - sign-off timing on a copy of the routed DEF
+     - +0.194
+     - 0
+     - +0.081 (fast, both modes)
+     - not run
+     - not run
+     - 3,368,809 (die)
+     - ``fill_timing.rst``
+   * - fill counted as grounded, final fill, ``bonham_mpd8``
+     - a44f3a4
+     - 8
+     - sign-off timing on a copy of the routed DEF
+     - +0.089
+     - 0
+     - +0.096 (fast, both modes)
+     - not run
+     - not run
+     - 5,328,414 (die)
+     - ``fill_timing.rst``

@@ -75,19 +75,19 @@ Density before and after
 The figures are the density deck's own, over the whole outline of
 3,368,809 um2.
 
-=========  ==========  ========  ========  ===========
-Layer      Rule (%)    Before    After     Verdict
-=========  ==========  ========  ========  ===========
-Activ      35 to 55    34.17%    35.36%    pass
-GatPoly    at least 15 17.88%    17.88%    pass
-Metal1     35 to 60    30.41%    46.12%    pass
-Metal2     35 to 60    12.18%    39.72%    pass
-Metal3     35 to 60    13.20%    43.11%    pass
-Metal4     35 to 60    12.95%    44.20%    pass
-Metal5     35 to 60    6.86%     46.49%    pass
-TopMetal1  25 to 70    5.77%     43.29%    pass
-TopMetal2  25 to 70    0.00%     0.00%     fail
-=========  ==========  ========  ========  ===========
+=========  ===========  ========  ========  ===========
+Layer      Rule (%)     Before    After     Verdict
+=========  ===========  ========  ========  ===========
+Activ      35 to 55     34.17%    35.36%    pass
+GatPoly    at least 15  17.88%    17.88%    pass
+Metal1     35 to 60     30.41%    46.12%    pass
+Metal2     35 to 60     12.18%    39.72%    pass
+Metal3     35 to 60     13.20%    43.11%    pass
+Metal4     35 to 60     12.95%    44.20%    pass
+Metal5     35 to 60     6.86%     46.49%    pass
+TopMetal1  25 to 70     5.77%     43.29%    pass
+TopMetal2  25 to 70     0.00%     0.00%     fail
+=========  ===========  ========  ========  ===========
 
 No 800 by 800 um window of the filled GDS was under 25% or over 75% on any
 metal, or out of 25% to 65% on Activ. Activ passes by 0.36 points only,
@@ -184,3 +184,72 @@ Not checked
 - A whole sign-off run with density on.
 - ``TM2.c`` fails and is on no pending list. While density is on, every run
   of ``drc`` fails on it, a release included.
+
+Density as a recorded check (release 2.0.1)
+-------------------------------------------
+
+Sign-off now runs the block's rule set, without the kit's density rules,
+because those include TM2.c, a whole-chip rule on TopMetal2, which the
+specification leaves to the chip. ``signoff/LEVEL_density.toml`` differs
+from ``signoff/LEVEL.toml`` only in ``density = true``, both sharing
+``signoff/LEVEL.base.toml``, and ``make density-check`` runs it as
+``signoff run signoff/LEVEL_density.toml --only drc --out
+build/signoff/density_LEVEL`` on the final GDS. The fill of this release
+keeps further from the port paths and the clock network (run record "Fill
+and timing"), so these runs are on the GDS files of commit a44f3a4 and
+later, ``bonham_mpd`` 095e52b3... and ``bonham_mpd8`` d1f4fdc8....
+
+``bonham_mpd``, run of 2026-12-22, 783 s for drc::
+
+    FAIL  drc          3 of 4 items passed, 783 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (531.12, 1585.71) in bonham_mpd
+    pass deck: ran 590 KLayout rules, density
+    TM2.c marker: layer_area_um2 0.000, ratio_percent 0.000, limit_percent 25.000 (min)
+
+``bonham_mpd8``, run of 2026-12-22, 1525 s for drc::
+
+    FAIL  drc          3 of 4 items passed, 1525 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (667.44, 1995.84) in bonham_mpd8
+    pass deck: ran 590 KLayout rules, density
+    TM2.c marker: layer_area_um2 0.000, ratio_percent 0.000, limit_percent 25.000 (min)
+
+The density deck reports a figure only where a rule fails, as a marker in
+``drc/density.lyrdb``. For the rules that pass, the verdict below is the
+deck's (no marker), and the figure is the project's own estimate: the merged
+drawn and fill shapes of the layer over the outline, from the final GDS.
+That estimate read 0.26 points above the deck on Metal2 of the old fill
+(39.98% against 39.72%). Window rules are judged by the deck in every window
+of 800 by 800 um, and it gives no window's figure.
+
+=========  =====================================  ========  =========  ==============
+Rule       Bar                                    4 ch      8 ch       Verdict (both)
+=========  =====================================  ========  =========  ==============
+AFil.g     Activ global, at least 35%             35.35%    35.54%     pass
+AFil.g1    Activ global, at most 55%              35.35%    35.54%     pass
+AFil.g2    Activ in each window, at least 25%     deck      deck       pass
+AFil.g3    Activ in each window, at most 65%      deck      deck       pass
+GFil.g     GatPoly global, at least 15%           17.91%    17.84%     pass
+M1.j       Metal1 global, at least 35%            45.15%    45.32%     pass
+M1.k       Metal1 global, at most 60%             45.15%    45.32%     pass
+M2.j       Metal2 global, at least 35%            35.78%    35.78%     pass
+M2.k       Metal2 global, at most 60%             35.78%    35.78%     pass
+M3.j       Metal3 global, at least 35%            36.48%    35.95%     pass
+M3.k       Metal3 global, at most 60%             36.48%    35.95%     pass
+M4.j       Metal4 global, at least 35%            37.29%    37.05%     pass
+M4.k       Metal4 global, at most 60%             37.29%    37.05%     pass
+M5.j       Metal5 global, at least 35%            39.46%    37.91%     pass
+M5.k       Metal5 global, at most 60%             39.46%    37.91%     pass
+M1Fil.h    Metal1 in each window, at least 25%    deck      deck       pass
+M1Fil.k    Metal1 in each window, at most 75%     deck      deck       pass
+M2Fil.h    to M5Fil.k, as M1Fil.h and M1Fil.k     deck      deck       pass
+TM1.c      TopMetal1 global, at least 25%         36.40%    36.26%     pass
+TM1.d      TopMetal1 global, at most 70%          36.40%    36.26%     pass
+TM2.c      TopMetal2 global, at least 25%         0.00%     0.00%      fail, expected
+TM2.d      TopMetal2 global, at most 70%          0.00%     0.00%      pass
+=========  =====================================  ========  =========  ==============
+
+TM2.c is the one expected miss. The macro draws nothing on TopMetal2,
+because the specification gives that layer to the chip, and the chip's
+straps and fill over the outline count toward the chip's own TM2.c. The
+Metal2 minimum is the closest, 0.78 points over the bar by the estimate, and
+it bounds how far the fill can keep from the port paths and clocks.
