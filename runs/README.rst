@@ -298,3 +298,25 @@ or the placed design area.
      - not run
      - 5,328,414 (die)
      - ``fill_timing.rst``
+   * - release 2.0.1, clean clone, ``bonham_mpd``
+     - 55fda8d
+     - 4
+     - sign-off ``--release``, SIGNOFF PASS
+     - +0.410
+     - 0
+     - +0.022 (fast, both modes)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``release_2.0.1.rst``
+   * - release 2.0.1, clean clone, ``bonham_mpd8``
+     - 07650a4
+     - 8
+     - sign-off ``--release``, SIGNOFF PASS
+     - +0.244
+     - 0
+     - +0.052 (fast, both modes)
+     - 0
+     - 0
+     - 5,328,414 (die)
+     - ``release_2.0.1.rst``

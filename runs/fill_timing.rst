@@ -1,0 +1,210 @@
+Fill and timing
+===============
+
+Both macros carry metal fill on Metal1 to TopMetal1, which ``flow/fill.py``
+adds to the GDS after the merge. Until this run no timing run counted it.
+This record finds out which extraction can see the fill, bounds its effect
+on both macros, and gives the fill keep-off that followed. The layouts
+themselves (placement and routing) are those of release 2.0, and every
+figure "without fill" below is theirs.
+
+Which extraction counts the fill
+--------------------------------
+
+The routed DEF of ``bonham_mpd`` was copied three times: as it is, with the
+810,045 metal fill pieces of its filled GDS in a ``FILLS`` section, and with
+the same pieces as the rectangles of a special net ``FILL_GROUND`` with
+``USE GROUND``. Each copy was extracted with the kit's rules, as sign-off's
+extraction does it, and by the layout tool's extraction.
+
+=======================  ===========================  ==========================
+Copy of the routed DEF   Sign-off's extraction        Layout tool's extraction
+=======================  ===========================  ==========================
+Without fill             731.8 pF (nominal)           761.5 pF (nominal)
+Fill in ``FILLS``        the same SPEF, byte for      860.8 pF, +13.0%
+                         byte apart from its date
+Fill as a grounded net   860.7 pF, +17.6%             not run
+=======================  ===========================  ==========================
+
+Sign-off's extraction leaves out fill that the database holds as fill, so
+moving the fill from the GDS into the database would not let sign-off time
+it. The fill stays a step of the GDS. Sign-off's routing check reads the
+``FILLS`` section, but that was not tried here. The layout tool's
+extraction counts fill held as fill, as floating metal (its log speaks of
+"how far fill floats"), and adds less than the same pieces grounded.
+
+Methods
+-------
+
+Two runs count the fill, each on a copy of the routed DEF that leaves the
+layout as it is.
+
+- **Grounded, on sign-off's timing** (``make fill-timing``).
+  ``flow/fill_def.py --as ground`` draws every metal fill piece of the final
+  GDS as a wire of a grounded net. ``signoff run --only
+  parasitics,slack,clocks`` then extracts and times that copy in both modes
+  and at every corner, the models are held to flat timing on its SPEFs, and
+  the clock report runs on it. The fill is taken as grounded because that is
+  the bound. A floating piece adds its coupling to a wire in series with its
+  coupling to everything else, which is less than the coupling alone that a
+  grounded piece adds, so grounded fill gives every net at least its real
+  capacitance. Setup slack on grounded fill is therefore a lower bound. Hold
+  is given with and without the fill, since fill slows the data paths and
+  the clock alike.
+- **Floating, on the layout tool's extraction** (``make fill-float``).
+  ``flow/fill_def.py --as fill`` puts the pieces into the ``FILLS`` section,
+  the layout tool extracts that copy at the nominal corner and scales it to
+  each corner as the views do, and the models are held to flat timing on it
+  and the clock report runs on it.
+
+Fill at the kit's spacing
+-------------------------
+
+The first grounded run was made on the fill of release 2.0, which stands
+0.42 um from every wire. On ``bonham_mpd`` the wire capacitance rose from
+820 pF to 974 pF at the slow corner, and the core clock's mean arrival moved
+from 1.845 ns to 2.060 ns. Setup slack fell from +0.410 ns to +0.127 ns and
+hold rose from +0.022 ns to +0.085 ns, but the models ended up to 594 ps from
+flat timing, with 3,269 port arcs over the limit::
+
+    check views: func slow sign-off: 1528 port checks, worst scan_out[1] core_clk min rise model 4.252 flat 4.794 ns, off by -541 ps
+    check views: shift slow sign-off: 1596 port checks, worst scan_out[1] core_clk max rise model 4.704 flat 5.298 ns, off by -594 ps
+
+Most of that was the clock. The 0.215 ns later arrival at the port
+registers shifts every core-clock port arc, and the clock network runs
+double-spaced under its non-default rule, which the fill then closed to
+0.42 um. The rest came from the long nets between the scan chains' last
+registers and the north pins.
+
+The fix
+-------
+
+``flow/fill_keepoff.py`` finds two sets of wires in the routed DEF. The
+first is each port's path to its first register (inputs traced forward
+through every cell that is not a register, outputs backward). The second is
+the clock network, traced from ``core_clk`` and ``hclk`` through buffers and
+the clock pins of the clock gates. The paths of ``scan_en``, ``test_mode``,
+``core_rst_n`` and ``hresetn`` are left out, because they reach every
+register. Their trees would add about 8% of Metal2's wire length, and their
+budgets are 10 ns or asynchronous. ``flow/fill.mk`` sets the keep-offs.
+
+=====================  ================  ====================  ==============
+Wires                  Nets (4 / 8 ch)   Own layer             Layers next to
+                                                               it
+=====================  ================  ====================  ==============
+Port paths             2,142 / 2,310     2.5 um                2.0 um
+Clock network          4,849 / 9,148     1.0 um                0.6 um
+Every other wire                         0.42 um (the kit's)   none
+=====================  ================  ====================  ==============
+
+Wider keep-offs were tried on ``bonham_mpd`` and dropped. With 1.5 um and
+1.0 um on both sets, Metal2 fell to an estimated 33.9%, under the kit's 35%
+minimum. With 1.0 um and 0.6 um on both sets, Metal2 was 36.3%, and the models
+were still 287 ps from flat timing on grounded fill. Metal2 bounds the
+keep-off. The estimates come from the merged shapes of each layer over the
+outline and read 0.26 points above the density deck's figure on the old
+fill.
+
+The filled GDS files are new: ``bonham_mpd`` 095e52b3... and ``bonham_mpd8``
+d1f4fdc8... (SHA-256, in ``views/``). The fill timing runs were made on
+scratch builds of the same settings before commit a44f3a4, and their GDS
+files are byte for byte those of the committed flow.
+
+Figures
+-------
+
+Slack is sign-off's, in ns, on the layout without fill (the release 2.0
+layout, and ``signoff run --only parasitics,slack,clocks`` of this session
+on ``bonham_mpd``) and on the same layout with the final fill grounded. The
+clock arrival is sign-off's mean at the core-clock registers. Model distance
+is the worst port arc of ``make check-views-signoff`` or ``make
+fill-float``.
+
+``bonham_mpd``:
+
+================================  ============  ================  ===============
+Figure                            Without fill  Kit-spacing fill  Final fill,
+                                                grounded          grounded
+================================  ============  ================  ===============
+Setup, func, slow                 +0.410        +0.127            +0.194
+Setup, shift, slow                +26.355       +26.183           +26.329
+Hold, func and shift, fast        +0.022        +0.085            +0.081
+Hold, func and shift, slow        +0.197        +0.228            +0.224
+``core_clk`` arrival, slow; fast  1.845; 0.797  2.060; 0.883      1.921; 0.827
+``core_clk`` skew (sign-off)      0.204         0.167             0.185
+Wire capacitance, slow (pF)       820           974               935
+Models from flat timing           within 80 ps  594 ps            237 ps
+================================  ============  ================  ===============
+
+``bonham_mpd8``:
+
+================================  ============  ===============
+Figure                            Without fill  Final fill,
+                                                grounded
+================================  ============  ===============
+Setup, func, slow                 +0.244        +0.089
+Setup, shift, slow                +26.363       +26.333
+Hold, func and shift, fast        +0.052        +0.096
+Hold, func and shift, slow        +0.231        +0.255
+``core_clk`` arrival, slow; fast  2.157; 0.968  2.243; 1.002
+``core_clk`` skew (sign-off)      0.215         0.219
+Wire capacitance, slow (pF)       1,307         1,489
+Models from flat timing           49 ps         258 ps
+================================  ============  ===============
+
+The figures without fill for ``bonham_mpd8`` are those of its release
+sign-off run of this release (run record "Release 2.0.1"), equal to release
+2.0's.
+
+On the layout tool's extraction, without the fill (``make fill-float
+FILL_FLOAT_INPUT=`` the routed DEF) and with the final fill floating. The
+clock figures are the project's clock report for ``core_clk``, in ns:
+
+==============================  ===================  ===================  ===================  ===================
+Figure                          ``bonham_mpd``,      ``bonham_mpd``,      ``bonham_mpd8``,     ``bonham_mpd8``,
+                                without fill         fill floating        without fill         fill floating
+==============================  ===================  ===================  ===================  ===================
+Insertion, slow; typ; fast      2.060; 1.301; 0.880  2.079; 1.313; 0.888  2.422; 1.548; 1.075  2.450; 1.561; 1.083
+Skew, slow; typ; fast           0.201; 0.118; 0.084  0.190; 0.110; 0.079  0.231; 0.134; 0.101  0.229; 0.127; 0.097
+Models, worst port arc          30 ps                194 ps, shift slow   83 ps                231 ps, shift slow
+Models, every other arc                              within 78 ps                              within 73 ps
+==============================  ===================  ===================  ===================  ===================
+
+Floating, the fill adds 19 ps and 28 ps to the slow insertion delays,
+against 215 ps for the kit-spacing fill grounded on sign-off's timing on
+``bonham_mpd``. The derivative's models are built from sign-off's
+extraction, so the layout tool's figures for it carry that difference too
+(83 ps without fill, on ``ahb_hrdata[10]``).
+
+On this extraction without the fill, the clock report of ``bonham_mpd8``
+fails at the slow corner on one SRAM, by 3 ps::
+
+    FAIL u_core.g_history[2].u_history.u_sram.u_macro clock offset -0.035 to +0.103 ns from its capture registers
+
+The project's clock report on its own extraction, which ``make signoff``
+runs, gives that SRAM +0.098 ns, and with the fill floating it passes on the
+layout tool's extraction too.
+
+Setup and hold slack hold at every corner and mode with the fill grounded,
+and the clock stays inside 3.0 ns and 0.6 ns. Hold on ``bonham_mpd`` rises
+from +0.022 ns to +0.081 ns.
+
+What stays open
+---------------
+
+The models do not hold the specification's 100 ps with the fill counted.
+Floating, the only arcs over it are the ``core_rst_n`` ``max_delay`` arcs of
+the ``shift`` mode at the slow and typical corners (``bonham_mpd`` 194 ps and
+142 ps at slow, 104 ps at typ; ``bonham_mpd8`` 231 ps and 143 ps at slow, 145 ps at
+typ). That arc
+is the test-mode path from the reset pin through the reset tree to every
+register, under a 40 ns budget. Its tree keeps the kit's fill spacing,
+because protecting it takes Metal2 under the kit's minimum density. Grounded,
+the worst arcs are that same arc (237 ps and 258 ps) and the clock to
+``scan_out`` and ``ingress_tready`` arcs (up to 158 ps on ``bonham_mpd8``).
+The models are built without the fill, because sign-off's extraction, which
+is the reference that they are held to, cannot count it.
+
+Not run: setup and hold slack with the fill floating (the layout tool's
+figures were used for the models and the clock alone); the routing check
+with the fill in the database.
