@@ -13,3 +13,12 @@ FILL_CLOCKS := core_clk hclk
 # The scan enable, test mode and reset ports reach every register, so their paths keep the kit's spacing. Their
 # budgets are 10 ns or asynchronous.
 FILL_QUIET_PORTS := scan_en test_mode core_rst_n hresetn
+
+# Reset trees and refill, off in release 2.0.1
+# The test-mode reset tree is a long chain of small buffers whose delay follows its wires' load, so at the kit's spacing
+# the fill moves the shift mode's core_rst_n arc by about 0.2 ns at the slow corner. Keeping the fill off that tree
+# costs Metal2 and Metal3 density, which pieces from three more grids, offset by half a pitch, win back. The run record
+# "Fill and timing" gives the settings that were tried.
+FILL_RESETS :=
+FILL_KEEP_OFF_RESETS := 0 0
+FILL_REFILL :=

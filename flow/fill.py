@@ -51,6 +51,15 @@ def opened(region, width):
     return region.sized(-(width // 2)).sized(width // 2)
 
 
+def grid(core, pitch, slit, offset):
+    """Squares of one pitch less the slit, over the core, shifted left and down by offset."""
+    squares = db.Region()
+    for x in range(core.left - offset[0], core.right, pitch):
+        for y in range(core.bottom - offset[1], core.top, pitch):
+            squares.insert(db.Box(x, y, x + pitch - slit, y + pitch - slit))
+    return squares
+
+
 def faults(fill, rules, dbu):
     """Where the fill breaks the kit's fill rules."""
     least, greatest, space = (round(value / dbu) for value in (*rules["width"], rules["space"]))
@@ -83,6 +92,11 @@ def main():
                         help="distance of the fill from the port paths' wires on their own layer and on the layers next to it (um)")
     parser.add_argument("--keep-off-clocks", nargs=2, type=float, default=(0.0, 0.0), metavar=("SAME", "ADJACENT"),
                         help="the same for the clock network's wires (um)")
+    parser.add_argument("--resets", nargs="*", default=[], help="reset ports, whose trees get a keep-off of their own")
+    parser.add_argument("--keep-off-resets", nargs=2, type=float, default=(0.0, 0.0), metavar=("SAME", "ADJACENT"),
+                        help="the same for the reset trees' wires (um)")
+    parser.add_argument("--refill", nargs="*", default=[], choices=list(LAYERS),
+                        help="layers whose free area left by the grid gets pieces from three more, offset by half a pitch")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -117,11 +131,12 @@ def main():
     protected = []
     if args.def_file:
         began = time.time()
-        paths, clock_network, (path_nets, clock_nets, registers) = keep_off_regions(
-            args.def_file, args.lef, args.clocks, args.quiet_ports)
-        protected = [(paths, args.keep_off_ports), (clock_network, args.keep_off_clocks)]
-        print(f"fill: {path_nets} nets on port paths to {registers} registers, {clock_nets} clock nets, in "
-              f"{time.time() - began:.0f} s", flush=True)
+        paths, clock_network, reset_tree, (path_nets, clock_nets, reset_nets, registers) = keep_off_regions(
+            args.def_file, args.lef, args.clocks, args.quiet_ports, args.resets)
+        protected = [(paths, args.keep_off_ports), (clock_network, args.keep_off_clocks),
+                     (reset_tree, args.keep_off_resets)]
+        print(f"fill: {path_nets} nets on port paths to {registers} registers, {clock_nets} clock nets, "
+              f"{reset_nets} reset nets, in {time.time() - began:.0f} s", flush=True)
 
     broken = []
     for name in args.layers:
@@ -139,25 +154,34 @@ def main():
         for wires, distances in protected if name in METALS else []:
             place = METALS.index(name)
             same, adjacent = (round(value / dbu) for value in distances)
-            blocked += wires[name].sized(same)
-            for neighbour in METALS[max(place - 1, 0):place] + METALS[place + 1:place + 2]:
+            if same:
+                blocked += wires[name].sized(same)
+            for neighbour in METALS[max(place - 1, 0):place] + METALS[place + 1:place + 2] if adjacent else []:
                 blocked += wires[neighbour].sized(adjacent)
         free -= blocked
         print(f"fill: {name} {free.area() * dbu * dbu:.0f} um2 free", flush=True)
 
         # Cut the free area into pieces along a grid of slits, leaving out what is too narrow
         pitch, slit = round(rules["pitch"] / dbu), round(rules["slit"] / dbu)
-        grid = db.Region()
-        for x in range(core.left, core.right, pitch):
-            for y in range(core.bottom, core.top, pitch):
-                grid.insert(db.Box(x, y, x + pitch - slit, y + pitch - slit))
-        fill = opened(opened(free, least) & grid, least)
+        fill = opened(opened(free, least) & grid(core, pitch, slit, (0, 0)), least)
 
         # Drop the pieces that meet at a corner or come closer than the kit allows
         close = fill.width_check(least).polygons(1) + fill.space_check(space).polygons(1)
         dropped = fill.interacting(close)
         fill -= dropped
         print(f"fill: {name} {dropped.count()} pieces dropped where they meet or crowd", flush=True)
+
+        # Fill what the grid leaves from three more, offset by half a pitch diagonally, then across, then up
+        half = pitch // 2
+        for offset in [(half, half), (half, 0), (0, half)] if name in args.refill else []:
+            rest = free - fill.sized(space)
+            more = opened(opened(rest, least) & grid(core, pitch, slit, offset), least)
+            both = fill + more
+            close = both.width_check(least).polygons(1) + both.space_check(space).polygons(1)
+            more -= more.interacting(close)
+            fill += more
+            print(f"fill: {name} {more.count()} more pieces, {more.area() * dbu * dbu:.0f} um2, from the grid offset by "
+                  f"{offset[0] * dbu:g} um and {offset[1] * dbu:g} um", flush=True)
 
         # Check the fill against the kit's fill rules before it is written
         found = faults(fill, rules, dbu)

@@ -1,4 +1,4 @@
-"""Wires that metal fill keeps away from: the clock network and each port's path to its register."""
+"""Wires that metal fill keeps away from: the clock network, the reset trees and each port's path to its register."""
 
 import re
 
@@ -90,9 +90,9 @@ def read_segments(routes):
             index += 1
 
 
-def protected_nets(masters, ports, nets, pins, blocks, clocks, quiet):
-    """Nets of each path from an input port to its first register and from the last register to an output port, and
-    apart from them the whole clock network. Ports in quiet are left out."""
+def protected_nets(masters, ports, nets, pins, blocks, clocks, quiet, resets=()):
+    """Nets of each path from an input port to its first register and from the last register to an output port, apart
+    from them the whole clock network, and the trees of the reset ports. Ports in quiet are left out of the paths."""
     sinks, drivers, pin_net, port_net = {}, {}, {}, {}
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -105,9 +105,9 @@ def protected_nets(masters, ports, nets, pins, blocks, clocks, quiet):
                 drivers[net] = (instance, pin)
             elif direction == "INPUT":
                 sinks.setdefault(net, []).append(instance)
-    missing = [clock for clock in clocks if clock not in port_net]
+    missing = [port for port in (*clocks, *resets) if port not in port_net]
     if missing:
-        raise ValueError(f"no net on clock port {missing[0]}")
+        raise ValueError(f"no net on port {missing[0]}")
 
     def ends(instance):
         master = masters.get(instance, "")
@@ -163,16 +163,29 @@ def protected_nets(masters, ports, nets, pins, blocks, clocks, quiet):
             if "CLK" in pins[masters[instance]] and pin_net.get((instance, "CLK")) != net:
                 continue
             clock_nets.extend(nets_of(instance, "OUTPUT"))
-    return chosen - clock_network, clock_network, registers
+
+    # Follow each reset forward to the registers, through every cell that is not a register
+    reset_tree = set()
+    reset_nets = [port_net[port] for port in resets]
+    while reset_nets:
+        net = reset_nets.pop()
+        if net in reset_tree:
+            continue
+        reset_tree.add(net)
+        for instance in sinks.get(net, []):
+            if not ends(instance):
+                reset_nets.extend(nets_of(instance, "OUTPUT"))
+    return chosen - clock_network, clock_network, reset_tree - clock_network - chosen, registers
 
 
-def keep_off_regions(def_path, lef_paths, clocks, quiet):
-    """The wires of the port paths and of the clock network on each metal layer, with counts of their nets."""
+def keep_off_regions(def_path, lef_paths, clocks, quiet, resets=()):
+    """The wires of the port paths, of the clock network and of the reset trees on each metal layer, with counts of
+    their nets."""
     pins, blocks = read_lef_pins(lef_paths)
     masters, ports, nets, segments = read_def(def_path)
-    paths, clock_network, registers = protected_nets(masters, ports, nets, pins, blocks, clocks, quiet)
+    paths, clock_network, reset_tree, registers = protected_nets(masters, ports, nets, pins, blocks, clocks, quiet, resets)
     found = []
-    for chosen in (paths, clock_network):
+    for chosen in (paths, clock_network, reset_tree):
         regions = {layer: db.Region() for layer in METALS}
         for net in chosen:
             for layer, box in segments[net]:
@@ -181,4 +194,4 @@ def keep_off_regions(def_path, lef_paths, clocks, quiet):
         for region in regions.values():
             region.merge()
         found.append(regions)
-    return found[0], found[1], (len(paths), len(clock_network), len(registers))
+    return (*found, (len(paths), len(clock_network), len(reset_tree), len(registers)))
