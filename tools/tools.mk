@@ -193,6 +193,7 @@ $(GDS_FILE): $(GDS_MERGED) $(ROUTED_DB) flow/fill.py flow/fill_keepoff.py flow/f
 	$(GDS_PYTHON) flow/fill.py --gds $< --top $(DESIGN_NAME) --margin $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
 	    --keep-out $(SRAM_MASTER) --def $(ROUTED_DEF) --lef $(LEF_FILES) --clocks $(FILL_CLOCKS) \
 	    --quiet-ports $(FILL_QUIET_PORTS) --keep-off-ports $(FILL_KEEP_OFF_PORTS) \
-	    --keep-off-clocks $(FILL_KEEP_OFF_CLOCKS) --out $@
+	    --keep-off-clocks $(FILL_KEEP_OFF_CLOCKS) --resets $(FILL_RESETS) --keep-off-resets $(FILL_KEEP_OFF_RESETS) \
+	    --refill $(FILL_REFILL) --out $@
 
 gds: $(GDS_FILE)
