@@ -332,7 +332,7 @@ network on their own layers, and 2.0 um and 0.6 um on the layers next to
 them, and the kit's 0.42 um from every other wire. The fill is in the GDS
 alone. The abstract, the netlist and the parasitics do not hold it, and the
 models are written without it. Counted as floating fill, it moves the
-models' port arcs by up to 78 ps, apart from the ``shift`` mode's
+models' port arcs by up to 83 ps, apart from the ``shift`` mode's
 ``core_rst_n`` arc (run record "Fill and timing").
 
 What the chip owes over the macro:

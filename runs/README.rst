@@ -320,3 +320,47 @@ or the placed design area.
      - 0
      - 5,328,414 (die)
      - ``release_2.0.1.rst``
+   * - kit's extra DRC rules, final GDS, ``bonham_mpd``
+     - 5e1c489
+     - 4
+     - sign-off ``--only drc``, 862 rules, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 3,368,809 (die)
+     - ``release_2.0.1.rst``
+   * - kit's extra DRC rules, final GDS, ``bonham_mpd8``
+     - 5e1c489
+     - 8
+     - sign-off ``--only drc``, 862 rules, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 5,328,414 (die)
+     - ``release_2.0.1.rst``
+   * - candidate fill off the reset tree, grounded, ``bonham_mpd``
+     - d2d1dda
+     - 4
+     - sign-off timing on a copy of the routed DEF
+     - +0.189
+     - 0
+     - +0.078 (fast, both modes)
+     - not run
+     - not run
+     - 3,368,809 (die)
+     - ``fill_timing.rst``
+   * - candidate fill off the reset tree, grounded, ``bonham_mpd8``
+     - d2d1dda
+     - 8
+     - sign-off timing on a copy of the routed DEF
+     - +0.090
+     - 0
+     - +0.096 (fast, both modes)
+     - not run
+     - not run
+     - 5,328,414 (die)
+     - ``fill_timing.rst``

@@ -167,7 +167,7 @@ Figure                          ``bonham_mpd``,      ``bonham_mpd``,      ``bonh
 Insertion, slow; typ; fast      2.060; 1.301; 0.880  2.079; 1.313; 0.888  2.422; 1.548; 1.075  2.450; 1.561; 1.083
 Skew, slow; typ; fast           0.201; 0.118; 0.084  0.190; 0.110; 0.079  0.231; 0.134; 0.101  0.229; 0.127; 0.097
 Models, worst port arc          30 ps                194 ps, shift slow   83 ps                231 ps, shift slow
-Models, every other arc                              within 78 ps                              within 73 ps
+Models, every other arc                              within 83 ps                              within 73 ps
 ==============================  ===================  ===================  ===================  ===================
 
 Floating, the fill adds 19 ps and 28 ps to the slow insertion delays,
@@ -198,13 +198,138 @@ the ``shift`` mode at the slow and typical corners (``bonham_mpd`` 194 ps and
 142 ps at slow, 104 ps at typ; ``bonham_mpd8`` 231 ps and 143 ps at slow, 145 ps at
 typ). That arc
 is the test-mode path from the reset pin through the reset tree to every
-register, under a 40 ns budget. Its tree keeps the kit's fill spacing,
-because protecting it takes Metal2 under the kit's minimum density. Grounded,
-the worst arcs are that same arc (237 ps and 258 ps) and the clock to
-``scan_out`` and ``ingress_tready`` arcs (up to 158 ps on ``bonham_mpd8``).
-The models are built without the fill, because sign-off's extraction, which
-is the reference that they are held to, cannot count it.
+register, under a 40 ns budget. Its tree keeps the kit's fill spacing in
+release 2.0.1. The next section finds the cause and a fill that holds the
+arc, which the release does not carry. Grounded, the worst arcs are that
+same arc (237 ps and 258 ps) and the clock to ``scan_out`` and
+``ingress_tready`` arcs (up to 158 ps on ``bonham_mpd8``). The models are
+built without the fill, because sign-off's extraction, which is the
+reference that they are held to, cannot count it.
+
+The worst of the other arcs of ``bonham_mpd`` with the fill floating is
+83 ps, on ``scan_in[14]`` in the ``shift`` mode at the slow corner. This
+record gave 78 ps until 2026-12-23, the worst of the ``func`` mode, and was
+corrected from the same run's tables (``build/fill_float/check``).
 
 Not run: setup and hold slack with the fill floating (the layout tool's
 figures were used for the models and the clock alone); the routing check
 with the fill in the database.
+
+The reset tree
+--------------
+
+The arc's worst path on ``bonham_mpd``, timed on the layout tool's SPEF of
+the release fill at the slow corner, runs from the port through the reset
+bypass and twenty stages of the routed repair's buffers and inverters, most
+of them of the smallest size, each driving 40 to 60 fF::
+
+     2    0.158    0.261    0.290    0.298 ^ port_buffer17905/X (sg13g2_buf_4)
+     1    0.009    0.095    0.343    0.640 ^ u_core_reset.u_bypass/X (sg13g2_mux2_1)
+     ...
+     6    0.060    0.379    0.319    2.559 ^ rebuffer11819/Y (sg13g2_inv_1)
+     6    0.043    0.286    0.414    2.973 v rebuffer10902/Y (sg13g2_inv_1)
+     7    0.042    0.295    0.382    3.356 ^ rebuffer11960/Y (sg13g2_inv_1)
+     ...
+     5    0.055    0.184    0.327    5.221 ^ rebuffer16534/X (sg13g2_buf_2)
+                   0.185    0.009    5.230 ^ u_pfb.coeff_selected[0][13][11]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_2)
+
+Small cells on a 5.2 ns path follow their load closely, so a few percent
+more wire capacitance moves the arc by 0.2 ns. The same path without the
+fill arrives at 4.53 ns on the worst endpoint, a clock gate's enable.
+
+``flow/fill.py`` now takes two settings for this, both off in release 2.0.1
+(``flow/fill.mk``):
+
+- ``--resets`` and ``--keep-off-resets`` trace each reset port forward
+  through every cell that is not a register, as the port paths are traced,
+  and keep the fill that far from the tree's wires on their own layer and on
+  the layers next to it. For ``core_rst_n`` that is 2,898 nets on
+  ``bonham_mpd``.
+- ``--refill`` fills what the grid leaves on the named layers from three
+  more grids, offset by half a pitch diagonally, across and up, and drops
+  any piece that would break the kit's width or spacing.
+
+With both off, ``make gds`` rebuilds both release GDS files to their sums
+(``make check-sums``). With a misspelt reset port the script stops before
+writing anything (``ValueError: no net on port core_reset_n``).
+
+Each trial below was filled on ``bonham_mpd``'s merged GDS with the release
+keep-offs for ports and clocks, put into a copy of the routed DEF as fill,
+and timed floating on the layout tool's extraction as ``make fill-float``
+does. Density is the estimate from the merged shapes over the outline,
+which read 0.26 points above the density deck's figure on the old fill.
+Trials with the refill on every metal layer moved ``scan_in[14]`` to
+108 ps, through the clock network on Metal4 and Metal5, so the refill was
+kept to Metal2 and Metal3.
+
+===============  ==========  ======  ======  ================  ============
+Reset keep-off   Refill      Metal2  Metal3  ``core_rst_n``,   Other arcs,
+(own; next to)                               shift, slow       worst
+===============  ==========  ======  ======  ================  ============
+none (release)   none        35.78%  36.48%  194 ps            83 ps
+1.0; 0.6 um      none        33.02%  33.64%  44 ps             82 ps
+1.0; 0.6 um      Metal2, 3   34.46%  35.02%  44 ps             82 ps
+0.8 um; none     Metal2, 3   35.95%  37.24%  134 ps            83 ps
+0.8; 0.3 um      Metal2, 3   35.42%  36.17%  51 ps             82 ps
+0.6; 0.3 um      Metal2, 3   36.22%  36.43%  58 ps             82 ps
+0.6; 0.2 um      Metal2, 3   36.37%  36.65%  59 ps             82 ps
+none; 0.2 um     Metal2, 3   36.81%  37.04%  81 ps             83 ps
+===============  ==========  ======  ======  ================  ============
+
+The refill of the rows at 1.0 and 0.6 um and at 0.8 um used the diagonal
+grid alone. At 0.8 and 0.3 um, the diagonal grid alone gave 35.28% and
+36.07% and the same arcs, so the two more grids add about 0.1 point. Fill
+directly above and below the tree's wires sets most of the arc: with no
+keep-off on the layers next to it the arc stays at 134 ps, and 0.2 um there
+takes it under 100 ps.
+
+The derivative's tree is longer. On ``bonham_mpd8``, whose models come from
+sign-off's extraction and already lie 50 ps from the layout tool's timing
+on this arc without fill, 0.6 um and 0.3 um left 104 ps, 0.6 um on both
+102 ps, and 0.8 um and 0.4 um 84 ps.
+
+The candidate fill
+------------------
+
+The settings that hold both bars are 0.6 um and 0.3 um on ``bonham_mpd``
+and 0.8 um and 0.4 um on ``bonham_mpd8``, each with the refill on Metal2
+and Metal3. On the fill that each gives, with the fill floating:
+
+======================================  ======================  ========================
+Figure                                  ``bonham_mpd``          ``bonham_mpd8``
+======================================  ======================  ========================
+``core_rst_n`` arc, slow; typ; fast     58; 30; 24 ps           84; 41; 24 ps
+Every port arc, worst                   82 ps, ``scan_in[14]``  84 ps, ``core_rst_n``
+``core_clk`` insertion, slow            2.078 ns                2.449 ns
+``core_clk`` skew, slow                 0.190 ns                0.229 ns
+Metal2; Metal3 (estimate)               36.22%; 36.43%          35.30%; 35.48%
+Density deck                            every rule but TM2.c    every rule but TM2.c
+======================================  ======================  ========================
+
+The same fill grounded on sign-off's timing (``signoff run --only
+parasitics,slack,clocks`` on a copy of the routed DEF with the fill as a
+grounded net, as ``make fill-timing`` does), against the release fill
+grounded, in ns:
+
+===============================  ==================  ==================
+Figure                           ``bonham_mpd``      ``bonham_mpd8``
+===============================  ==================  ==================
+Setup, func, slow                +0.189 (+0.194)     +0.090 (+0.089)
+Setup, shift, slow               +26.330 (+26.329)   +26.335 (+26.333)
+Hold, fast                       +0.078 (+0.081)     +0.096 (+0.096)
+Hold, slow                       +0.225 (+0.224)     +0.255 (+0.255)
+``core_clk`` arrival, slow       1.919 (1.921)       2.240 (2.243)
+``core_clk`` skew (sign-off)     0.186 (0.185)       0.220 (0.219)
+===============================  ==================  ==================
+
+Every check of the three passed on both. On ``bonham_mpd`` the refill
+costs 5 ps of setup and 3 ps of hold against the release fill, both still
+above the figures without fill for hold (+0.022 ns) and well above zero for
+setup. The candidate files were built outside the flow with
+``flow/fill.py --resets core_rst_n --keep-off-resets SAME ADJACENT --refill
+Metal2 Metal3`` and the release settings for the rest.
+
+Release 2.0.1 does not carry this fill. A new fill changes both GDS files,
+so adopting it takes ``flow/fill.mk`` settings for each macro, the density
+check, the fill timing runs, the kit's extra rules and a release sign-off of
+both macros again. Until then the ``core_rst_n`` arc stays open.

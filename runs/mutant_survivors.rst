@@ -137,11 +137,39 @@ RTL simulation, twelve runs  4.58 s          6.49 s
 bench check, with build      42 s            62 s
 ===========================  ==============  ===============
 
+Longer budgets
+--------------
+
+Mutant 110 was the one whose proof ran out of wall time, so it was run
+again at the minimum reset with a wall budget of 3,600 s, 4 threads, from
+the same draw::
+
+    make LEVEL=bonham_mpd8 mutant-proof MUTANT=110 MUTANT_DRAW=build/mutwork/draw_8ch MUTANT_PROOF_WALL_S=3600
+
+Both runs exited 2 before the wall budget, when the checker's search for a
+relation between the registers used up its own share of it. The second run
+raised that share to 3,300 s (the tools folder's README gives the
+setting, in its section Mutant proofs):
+
+===================================  =====  ========  ================================
+Run                                  Exit   Time (s)  Checker's verdict
+===================================  =====  ========  ================================
+wall 3,600 s                         2      833       no answer: one register of
+                                                      ``access_write``'s logic differs
+                                                      under a guessed pairing
+wall 3,600 s, search share 3,300 s   2      2,633     the same
+===================================  =====  ========  ================================
+
+The register that the checker names differs between the two designs in
+normal traffic, as the reason above says, so a register-for-register
+relation cannot hold, and more search time found none. The other six
+survivors gave the same kind of verdict at 300 s and were not run again.
+
 Not checked
 -----------
 
-No proof was tried with a budget above 300 s at the minimum reset. The
-first trial runs, with 600 s, held the resets for no clock tick, because the
+No proof of 5, 8, 17, 26, 92 or 108 was tried with a budget above 300 s at
+the minimum reset. The first trial runs, with 600 s, held the resets for no clock tick, because the
 checker counts reset ticks on two clocks only with ``settle_on``, so their
 verdicts are not used here. The comparison is between two syntheses of the draw's design. The
 draw's design with every mutant off was not itself proved equal to the RTL

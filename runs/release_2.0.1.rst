@@ -126,25 +126,42 @@ Density, fill and timing, and the extra rules
   grounded on sign-off's timing, setup slack is +0.194 ns and +0.089 ns and
   hold +0.081 ns and +0.096 ns, and the clock stays inside its limits. The
   models hold 100 ps with the fill floating on every arc but the ``shift``
-  mode's ``core_rst_n`` arc, 194 ps and 231 ps at the slow corner.
-- **Extra rules**: no verdict on either final GDS. ``make extra-rules``
-  (``--only drc`` on a scratch copy of the settings with ``extra_rules =
-  true`` and ``patience = 30``) was started on both new GDS files, and each
-  run was stopped to keep memory for the release runs, after the first
-  release run of ``bonham_mpd`` had been killed for want of it:
-  ``bonham_mpd8`` at 31 minutes and ``bonham_mpd`` at about 22 minutes of a
-  second try, in which one rule part (``extra1``) had ended with 0 errors.
-  The release runs leave the extra rules out, as a release of over 10,000
-  cells does. On the GDS of release 2.0, which had the same cells and wires
-  and the older fill, the extra rules passed on ``bonham_mpd`` (release
-  1.0.1), and five of six rule parts ended with 0 errors on ``bonham_mpd8``.
-  The item stays open.
+  mode's ``core_rst_n`` arc, 194 ps and 231 ps at the slow corner. A fill
+  that also keeps off the reset tree and refills Metal2 and Metal3 holds
+  that arc at 58 ps and 84 ps, but this release does not carry it (run
+  record "Fill and timing", section The candidate fill).
+- **Extra rules**: ``make extra-rules`` runs ``signoff run --only drc`` on
+  a scratch copy of the shared settings with ``extra_rules = true`` and
+  ``patience = 30``. On 2026-12-23 it ran on both final GDS files of this
+  release, first ``bonham_mpd8`` and then ``bonham_mpd``, with no placement,
+  routing or other sign-off run beside them. Fill trials and an equivalence
+  run shared the machine. Each run's report names the GDS sum that it read.
+
+  =================  ==================  ==================
+  Figure             ``bonham_mpd``      ``bonham_mpd8``
+  =================  ==================  ==================
+  GDS, SHA-256       095e52b3...         d1f4fdc8...
+  Verdict            PASS, 3 of 3 items  PASS, 3 of 3 items
+  Rules run          862                 862
+  Violations         0                   0
+  Check time         3,281 s             6,768 s
+  Longest rule part  extra0, 3,033 s     extra0, 6,405 s
+  =================  ==================  ==================
+
+  The release runs ran 590 rules, the block's rule set. Both runs reported::
+
+      PASS  drc          3 of 3 items passed, 6768 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+              note: density was not checked
+
+  with 3281 s for ``bonham_mpd``. The derivative's run took 1 hour 53
+  minutes, inside the five hours that it was given.
 
 Known limits
 ------------
 
 The README's list of open items holds for this release: the ``core_rst_n``
-model arc with the fill counted, the extra rules, the thin hold of
+model arc with the fill counted, the thin hold of
 ``bonham_mpd`` without fill, the derivative's ``history[2]`` SRAM clock,
 the RTL check's random cycles, the seven surviving mutants, and the flow
 extraction's pessimism.
