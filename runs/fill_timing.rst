@@ -327,7 +327,9 @@ costs 5 ps of setup and 3 ps of hold against the release fill, both still
 above the figures without fill for hold (+0.022 ns) and well above zero for
 setup. The candidate files were built outside the flow with
 ``flow/fill.py --resets core_rst_n --keep-off-resets SAME ADJACENT --refill
-Metal2 Metal3`` and the release settings for the rest.
+Metal2 Metal3`` and the release settings for the rest. Their SHA-256 sums
+are d28b274e... (``bonham_mpd``) and aa174a53... (``bonham_mpd8``), so a
+flow that adopts these settings can be held to the figures above.
 
 Release 2.0.1 does not carry this fill. A new fill changes both GDS files,
 so adopting it takes ``flow/fill.mk`` settings for each macro, the density
