@@ -133,9 +133,10 @@ Density, fill and timing, and the extra rules
 - **Extra rules**: ``make extra-rules`` runs ``signoff run --only drc`` on
   a scratch copy of the shared settings with ``extra_rules = true`` and
   ``patience = 30``. On 2026-12-23 it ran on both final GDS files of this
-  release, first ``bonham_mpd8`` and then ``bonham_mpd``, with no placement,
-  routing or other sign-off run beside them. Fill trials and an equivalence
-  run shared the machine. Each run's report names the GDS sum that it read.
+  release, first ``bonham_mpd8`` and then ``bonham_mpd``, with no placement
+  or routing run beside them. Fill trials, an equivalence run and, during
+  the second run, the density deck on two trial GDS files shared the
+  machine. Each run's report names the GDS sum that it read.
 
   =================  ==================  ==================
   Figure             ``bonham_mpd``      ``bonham_mpd8``
