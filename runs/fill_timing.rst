@@ -331,7 +331,14 @@ Metal2 Metal3`` and the release settings for the rest. Their SHA-256 sums
 are d28b274e... (``bonham_mpd``) and aa174a53... (``bonham_mpd8``), so a
 flow that adopts these settings can be held to the figures above.
 
+The kit's extra DRC rules passed on ``bonham_mpd8``'s candidate GDS
+(aa174a53..., ``signoff run --only drc`` with ``extra_rules = true``): 862
+rules, 0 violations, 6,334 s. The same run on ``bonham_mpd``'s candidate
+was stopped for want of memory while it shared the machine with that run,
+and has no verdict.
+
 Release 2.0.1 does not carry this fill. A new fill changes both GDS files,
-so adopting it takes ``flow/fill.mk`` settings for each macro, the density
-check, the fill timing runs, the kit's extra rules and a release sign-off of
-both macros again. Until then the ``core_rst_n`` arc stays open.
+so adopting it takes ``flow/fill.mk`` settings for each macro, GDS files
+that match the sums above (or the density, fill timing and extra rules runs
+again), the extra rules on ``bonham_mpd``'s candidate, and a release
+sign-off of both macros again. Until then the ``core_rst_n`` arc stays open.
