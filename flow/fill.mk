@@ -14,11 +14,14 @@ FILL_CLOCKS := core_clk hclk
 # budgets are 10 ns or asynchronous.
 FILL_QUIET_PORTS := scan_en test_mode core_rst_n hresetn
 
-# Reset trees and refill, off in release 2.0.1
+# Reset trees and refill
 # The test-mode reset tree is a long chain of small buffers whose delay follows its wires' load, so at the kit's spacing
-# the fill moves the shift mode's core_rst_n arc by about 0.2 ns at the slow corner. Keeping the fill off that tree
-# costs Metal2 and Metal3 density, which pieces from three more grids, offset by half a pitch, win back. The run record
-# "Fill and timing" gives the settings that were tried.
-FILL_RESETS :=
-FILL_KEEP_OFF_RESETS := 0 0
-FILL_REFILL :=
+# the fill moved the shift mode's core_rst_n arc by about 0.2 ns at the slow corner, past the models' 100 ps. The fill
+# keeps off that tree on its own layer and on the layers above and below; the derivative's longer tree needs more. The
+# keep-off costs Metal2 and Metal3 density, which pieces from three more grids, offset by half a pitch, win back. The
+# run record "Fill and timing" gives the settings that were tried and what each gave.
+FILL_RESETS := core_rst_n
+FILL_KEEP_OFF_RESETS_bonham_mpd := 0.6 0.3
+FILL_KEEP_OFF_RESETS_bonham_mpd8 := 0.8 0.4
+FILL_KEEP_OFF_RESETS = $(FILL_KEEP_OFF_RESETS_$(DESIGN_NAME))
+FILL_REFILL := Metal2 Metal3
