@@ -74,6 +74,14 @@ check-abutment: flow/check_abutment.py flow/check_lef.py views/bonham_mpd.lef vi
 density-check: gds
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_density.toml --only drc --out build/signoff/density_$(DESIGN_NAME)
 
+# Each layer's merged drawn and fill area over the outline, the estimate that stands beside the deck's verdicts where
+# the deck gives no figure
+.PHONY: density-estimate
+density-estimate: gds
+	@mkdir -p build/signoff
+	$(GDS_PYTHON) flow/layer_density.py --gds $(GDS_FILE) --top $(DESIGN_NAME) > build/signoff/density_estimate_$(DESIGN_NAME).txt
+	cat build/signoff/density_estimate_$(DESIGN_NAME).txt
+
 # The kit's extra rules on the final GDS, from a copy of the shared settings with them turned on and a longer patience.
 # At the derivative's size one rule part ran for over 83 minutes, so run this alone.
 EXTRA_RULES_PATIENCE ?= 30
