@@ -253,3 +253,51 @@ because the specification gives that layer to the chip, and the chip's
 straps and fill over the outline count toward the chip's own TM2.c. The
 Metal2 minimum is the closest, 0.78 points over the bar by the estimate, and
 it bounds how far the fill can keep from the port paths and clocks.
+
+Density with the fill off the reset tree (release 2.0.2)
+--------------------------------------------------------
+
+Release 2.0.2 keeps the fill off the ``core_rst_n`` reset tree and refills
+Metal2 and Metal3 from offset grids (run record "Fill and timing"), so both
+GDS files are new: ``bonham_mpd`` d28b274e... and ``bonham_mpd8``
+aa174a53.... On 2026-12-23 ``make density-check`` ran on them at commits
+9a4eeea (``bonham_mpd``) and 2de7649 (``bonham_mpd8``), both beside the kit's
+extra rules run on ``bonham_mpd``, and ``make density-estimate`` at 2de7649.
+
+``bonham_mpd``, 923 s for drc::
+
+    FAIL  drc          3 of 4 items passed, 923 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (531.12, 1585.71) in bonham_mpd
+    pass deck: ran 590 KLayout rules, density
+
+``bonham_mpd8``, 1683 s for drc::
+
+    FAIL  drc          3 of 4 items passed, 1683 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (667.44, 1995.84) in bonham_mpd8
+    pass deck: ran 590 KLayout rules, density
+
+The estimates come from ``flow/layer_density.py`` (``make
+density-estimate``), which merges each layer's drawn and fill shapes over
+the outline, as the figures of release 2.0.1 were made. The verdicts are
+the deck's, every rule passing but TM2.c on both macros.
+
+=========  =====================================  ===============  ===============
+Layer      Global bars                            4 ch             8 ch
+=========  =====================================  ===============  ===============
+Activ      35% to 55% (AFil.g, AFil.g1)           35.35% (35.35%)  35.54% (35.54%)
+GatPoly    at least 15% (GFil.g)                  17.91% (17.91%)  17.84% (17.84%)
+Metal1     35% to 60% (M1.j, M1.k)                44.70% (45.15%)  44.76% (45.32%)
+Metal2     35% to 60% (M2.j, M2.k)                36.22% (35.78%)  35.30% (35.78%)
+Metal3     35% to 60% (M3.j, M3.k)                36.43% (36.48%)  35.48% (35.95%)
+Metal4     35% to 60% (M4.j, M4.k)                36.04% (37.29%)  35.47% (37.05%)
+Metal5     35% to 60% (M5.j, M5.k)                38.87% (39.46%)  37.25% (37.91%)
+TopMetal1  25% to 70% (TM1.c, TM1.d)              35.69% (36.40%)  35.51% (36.26%)
+TopMetal2  25% to 70% (TM2.c, TM2.d)              0.00% (0.00%)    0.00% (0.00%)
+=========  =====================================  ===============  ===============
+
+Release 2.0.1's estimates are in parentheses. The window rules pass on
+both. The keep-off takes the fill further from the tree's wires on Metal1
+to Metal5, and the refill wins back Metal2 and Metal3. The derivative is
+now the closest to a bar, Metal2 at 0.30 points over 35% by the estimate,
+which read 0.26 points above the deck on the old fill, so the reset tree's
+keep-off there cannot grow much further without another refill.

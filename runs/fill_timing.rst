@@ -189,8 +189,8 @@ Setup and hold slack hold at every corner and mode with the fill grounded,
 and the clock stays inside 3.0 ns and 0.6 ns. Hold on ``bonham_mpd`` rises
 from +0.022 ns to +0.081 ns.
 
-What stays open
----------------
+What stayed open in release 2.0.1
+---------------------------------
 
 The models do not hold the specification's 100 ps with the fill counted.
 Floating, the only arcs over it are the ``core_rst_n`` ``max_delay`` arcs of
@@ -199,8 +199,8 @@ the ``shift`` mode at the slow and typical corners (``bonham_mpd`` 194 ps and
 typ). That arc
 is the test-mode path from the reset pin through the reset tree to every
 register, under a 40 ns budget. Its tree keeps the kit's fill spacing in
-release 2.0.1. The next section finds the cause and a fill that holds the
-arc, which the release does not carry. Grounded, the worst arcs are that
+release 2.0.1. The next sections find the cause and a fill that holds the
+arc, which release 2.0.2 carries. Grounded, the worst arcs are that
 same arc (237 ps and 258 ps) and the clock to ``scan_out`` and
 ``ingress_tready`` arcs (up to 158 ps on ``bonham_mpd8``). The models are
 built without the fill, because sign-off's extraction, which is the
@@ -337,8 +337,65 @@ rules, 0 violations, 6,334 s. The same run on ``bonham_mpd``'s candidate
 was stopped for want of memory while it shared the machine with that run,
 and has no verdict.
 
-Release 2.0.1 does not carry this fill. A new fill changes both GDS files,
-so adopting it takes ``flow/fill.mk`` settings for each macro, GDS files
-that match the sums above (or the density, fill timing and extra rules runs
-again), the extra rules on ``bonham_mpd``'s candidate, and a release
-sign-off of both macros again. Until then the ``core_rst_n`` arc stays open.
+Release 2.0.2 carries this fill (next section).
+
+The fill of release 2.0.2
+-------------------------
+
+``flow/fill.mk`` now sets ``FILL_RESETS = core_rst_n``, the reset keep-off
+of each macro (``FILL_KEEP_OFF_RESETS_bonham_mpd`` 0.6 and 0.3 um,
+``FILL_KEEP_OFF_RESETS_bonham_mpd8`` 0.8 and 0.4 um) and ``FILL_REFILL =
+Metal2 Metal3`` (commit 9a4eeea). ``make gds`` built both GDS files to the
+candidate's bytes, d28b274e... and aa174a53..., and ``make fill-float`` and
+``make fill-timing`` then ran on them in the flow on 2026-12-23, at commits
+2de7649 and later that change no file that these targets read.
+
+With the fill floating, ``make fill-float`` passed on both macros::
+
+    check views: shift slow: 1596 port checks, worst scan_in[14] core_clk setup rise model 40.289 flat 40.207 ns, off by +82 ps
+    check views: PASS, limit 100 ps
+
+    check views: shift slow: 1596 port checks, worst core_rst_n core_clk max_delay rise model 36.300 flat 36.216 ns, off by +84 ps
+    check views: PASS, limit 100 ps
+
+The first is ``bonham_mpd``, the second ``bonham_mpd8``. With the fill
+grounded, ``make fill-timing`` passed the three sign-off checks on both and
+failed the models' check on both, as it did on the fill of release 2.0.1,
+mostly on the scan ports at the slow corner. Figures, with release 2.0.1's fill in
+parentheses:
+
+======================================  =========================  =========================
+Figure                                  ``bonham_mpd``             ``bonham_mpd8``
+======================================  =========================  =========================
+``core_rst_n`` arc, floating, slow      58 ps (194 ps)             84 ps (231 ps)
+Every port arc, floating, worst         82 ps (194 ps)             84 ps (231 ps)
+``core_clk`` insertion; skew, floating  2.078; 0.190 ns            2.449; 0.229 ns
+Setup, func, slow, grounded             +0.189 ns (+0.194 ns)      +0.090 ns (+0.089 ns)
+Hold, fast, grounded                    +0.078 ns (+0.081 ns)      +0.096 ns (+0.096 ns)
+Hold, slow, grounded                    +0.225 ns (+0.224 ns)      +0.255 ns (+0.255 ns)
+``core_clk`` arrival; skew, grounded    1.919; 0.186 ns            2.240; 0.220 ns
+Models, grounded, worst                 169 ps, ``scan_in[14]``    160 ps, ``scan_out[1]``
+                                        (237 ps, ``core_rst_n``)   (258 ps, ``core_rst_n``)
+Arcs over 100 ps, grounded              43 (``scan_in``,           31 (``scan_out``,
+                                        ``scan_out``)              ``ingress_tready``,
+                                                                   ``hresetn``)
+======================================  =========================  =========================
+
+Every arc over 100 ps is at the slow corner. The grounded model figures are
+a bound, since floating fill adds less than the same fill grounded.
+Grounded, ``core_rst_n`` is 61 ps on ``bonham_mpd`` and 84 ps on
+``bonham_mpd8``. Over 100 ps stay the clock to ``scan_out`` arcs (both
+macros, up to 135 ps and 160 ps), the ``scan_in[14]`` setup and hold arcs
+(``bonham_mpd``, 169 ps), the clock to ``ingress_tready`` arc (105 ps) and
+the ``shift`` mode's ``hresetn`` arc (100.5 ps), both of ``bonham_mpd8``.
+The ``hresetn`` tree keeps the kit's fill spacing, as ``core_rst_n``'s did.
+Release 2.0.1's record gives only the worst grounded arc, so whether the
+refill moved these arcs grounded was not measured. Floating, every arc is
+within 82 ps and 84 ps. The models are still held to sign-off's
+extraction, on which they pass in the release sign-off.
+
+The kit's extra DRC rules ran on ``bonham_mpd``'s new GDS alone on
+2026-12-23 (``make extra-rules`` at commit 9a4eeea, with the density deck
+runs beside it): PASS, 862 rules, 0 violations, 3,760 s, the longest rule
+part 3,499 s. Together with the run on ``bonham_mpd8``'s GDS in the previous
+section, both GDS files of release 2.0.2 have the extra rules' verdict.
