@@ -329,11 +329,12 @@ after the merge by ``flow/fill.py``. It lies on Activ, Metal1 to Metal5 and
 TopMetal1, inside the rows' area and never over an SRAM. On the metals it
 keeps 2.5 um from each port's path to its register and 1.0 um from the clock
 network on their own layers, and 2.0 um and 0.6 um on the layers next to
-them, and the kit's 0.42 um from every other wire. The fill is in the GDS
-alone. The abstract, the netlist and the parasitics do not hold it, and the
-models are written without it. Counted as floating fill, it moves the
-models' port arcs by up to 83 ps, apart from the ``shift`` mode's
-``core_rst_n`` arc (run record "Fill and timing").
+them. It keeps 0.6 um from the ``core_rst_n`` reset tree on its own layer
+and 0.3 um on the layers next to it, and the kit's 0.42 um from every other
+wire. The fill is in the GDS alone. The abstract, the netlist and the
+parasitics do not hold it, and the models are written without it. Counted
+as floating fill, it leaves every port arc of the models within 82 ps of
+flat timing (run record "Fill and timing").
 
 What the chip owes over the macro:
 
@@ -343,8 +344,8 @@ What the chip owes over the macro:
   chip), in the chip's own density run. The macro's own run leaves TM2.c out.
 - The macro's own layers meet the kit's other density rules by themselves
   (run record "Metal density and fill"). Estimated from the drawn and fill
-  shapes over the outline: Activ 35.4%, GatPoly 17.9%, Metal1 45.2%, Metal2
-  35.8%, Metal3 36.5%, Metal4 37.3%, Metal5 39.5% and TopMetal1 36.4%.
+  shapes over the outline: Activ 35.4%, GatPoly 17.9%, Metal1 44.7%, Metal2
+  36.2%, Metal3 36.4%, Metal4 36.0%, Metal5 38.9% and TopMetal1 35.7%.
 
 The Liberty models carry the core clock's insertion delay in three places.
 The setup and hold arcs of each input are set against the ``core_clk`` pin
@@ -560,9 +561,10 @@ over this macro:
   chip's own TopMetal2 density (TM2.c), in the chip's own density run.
 - The macro's own layers meet the kit's other density rules by themselves
   (run record "Metal density and fill"). Estimated from the drawn and fill
-  shapes over the outline: Activ 35.5%, GatPoly 17.8%, Metal1 45.3%, Metal2
-  35.8%, Metal3 36.0%, Metal4 37.1%, Metal5 37.9% and TopMetal1 36.3%.
+  shapes over the outline: Activ 35.5%, GatPoly 17.8%, Metal1 44.8%, Metal2
+  35.3%, Metal3 35.5%, Metal4 35.5%, Metal5 37.3% and TopMetal1 35.5%.
 
-Counted as floating fill, the fill moves the models' port arcs by up to
-73 ps, apart from the ``shift`` mode's ``core_rst_n`` arc (run record "Fill
-and timing").
+The fill keeps 0.8 um from the ``core_rst_n`` reset tree on its own layer
+and 0.4 um on the layers next to it, because this macro's tree is longer.
+Counted as floating fill, it leaves every port arc of the models within
+84 ps of flat timing (run record "Fill and timing").
