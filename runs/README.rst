@@ -364,3 +364,58 @@ or the placed design area.
      - not run
      - 5,328,414 (die)
      - ``fill_timing.rst``
+   * - kit's extra DRC rules, release 2.0.2 GDS, ``bonham_mpd``
+     - 9a4eeea
+     - 4
+     - sign-off ``--only drc``, 862 rules, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 3,368,809 (die)
+     - ``release_2.0.2.rst``
+   * - fill off the reset tree, grounded, ``bonham_mpd`` (``make fill-timing``)
+     - 2de7649
+     - 4
+     - sign-off timing on a copy of the routed DEF
+     - +0.189
+     - 0
+     - +0.078 (fast, both modes)
+     - not run
+     - not run
+     - 3,368,809 (die)
+     - ``fill_timing.rst``
+   * - fill off the reset tree, grounded, ``bonham_mpd8`` (``make fill-timing``)
+     - 2de7649
+     - 8
+     - sign-off timing on a copy of the routed DEF
+     - +0.090
+     - 0
+     - +0.096 (fast, both modes)
+     - not run
+     - not run
+     - 5,328,414 (die)
+     - ``fill_timing.rst``
+   * - release 2.0.2, clean clone, ``bonham_mpd``
+     - 2de7649
+     - 4
+     - sign-off ``--release``, SIGNOFF PASS
+     - +0.410
+     - 0
+     - +0.022 (fast, both modes)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``release_2.0.2.rst``
+   * - release 2.0.2, clean clone, ``bonham_mpd8``
+     - 2de7649
+     - 8
+     - sign-off ``--release``, SIGNOFF PASS
+     - +0.244
+     - 0
+     - +0.052 (fast, both modes)
+     - 0
+     - 0
+     - 5,328,414 (die)
+     - ``release_2.0.2.rst``

@@ -394,6 +394,25 @@ refill moved these arcs grounded was not measured. Floating, every arc is
 within 82 ps and 84 ps. The models are still held to sign-off's
 extraction, on which they pass in the release sign-off.
 
+By mode and corner, with the fill floating (layout tool's extraction) and
+grounded (sign-off's timing), slack in ns and the models' worst port arc in
+ps. The skew is the project's clock report for ``core_clk``:
+
+=====================================  ==================  ==================
+Figure                                 ``bonham_mpd``      ``bonham_mpd8``
+=====================================  ==================  ==================
+Setup, func, slow; fast (grounded)     +0.189; +2.370      +0.090; +2.360
+Setup, shift, slow; fast (grounded)    +26.330; +28.480    +26.335; +28.312
+Hold, func, slow; fast (grounded)      +0.225; +0.078      +0.255; +0.096
+Hold, shift, slow; fast (grounded)     +0.224; +0.078      +0.255; +0.096
+Skew, slow; fast (floating)            0.190; 0.080        0.229; 0.097
+Skew, slow; fast (grounded)            0.186; 0.075        0.220; 0.094
+Models, func, slow; fast (floating)    77; 26              73; 29
+Models, shift, slow; fast (floating)   82; 27              84; 29
+Models, func, slow; fast (grounded)    152; 47             149; 52
+Models, shift, slow; fast (grounded)   169; 51             160; 55
+=====================================  ==================  ==================
+
 The kit's extra DRC rules ran on ``bonham_mpd``'s new GDS alone on
 2026-12-23 (``make extra-rules`` at commit 9a4eeea, with the density deck
 runs beside it): PASS, 862 rules, 0 violations, 3,760 s, the longest rule
