@@ -211,3 +211,136 @@ the run of the derivative ``bonham_mpd8`` that covers it.
      - At least 4 samples are kept after the firing sample; the lane gives
        the history the pointer of the last sample to keep.
      - Model and bench compare every snapshot word.
+
+Counter revision
+----------------
+
+Revision 2 (32-bit counters, new ``ID``) was reviewed twice. Findings CR-1 to
+CR-6 come from a review of the first proposal, which kept 16-bit saturating
+counters with a write that subtracted. Findings RV-1 to RV-9 come from an
+independent reading of the requirements, the specification and the interface
+specification after the change was written into them, before the RTL patch.
+Where a finding does not apply, the last column says why. Run record
+"Counter ECO" gives the figures of each run named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - At 312,500 events a second a 16-bit saturating counter fills 0.21 s
+       after a write-back, so a poll a second later reads 0xFFFF and loses
+       about 78% of the events.
+     - high
+     - 32-bit wrapping counters with no write: 3.8 hours at that rate,
+       215 s at one event per sample. 16 flops a counter on its gated clock.
+     - Preset runs across the carry out of bit 15 and the wrap at 2^32; the
+       ECO configurations' frozen clock-tree check and the scan shift
+       simulation of the ECO netlist.
+   * - CR-2
+     - Bit 16 needs 65,536 events, at least 491,500 core clocks, so no short
+       run reaches the upper bits and their mutants survive.
+     - high
+     - Short runs preset the counter flops by name near each carry, in RTL
+       and netlist runs; one real climb past 65,535 events runs in ``make
+       signoff``.
+     - ``make counter-presets`` (RTL, patched netlist, ECO netlist);
+       ``make counter-climb``.
+   * - CR-3
+     - The routed database is filled, so placing with every cell locked
+       finds no free site, and taking all filler out counts thousands of
+       cells against the ECO's goals.
+     - medium
+     - Each new cell goes into the nearest run of filler that holds it, and
+       only the fillers that it covers are taken out; the rows are refilled
+       after routing. Goals count logic cells.
+     - ECO step reports ``removed_fillers.txt``; frozen ``placement`` with
+       no exception.
+   * - CR-4
+     - New cells sized by synthesis beside locked neighbours, with the
+       counters' outputs gaining loads, were given no design or setup
+       repair.
+     - medium
+     - Design and setup repair before routing, and setup and hold repair on
+       extracted wires after it, each with every released cell and net held.
+     - Sign-off timing of the ECO configurations in both modes at every
+       corner.
+   * - CR-5
+     - Copying only the counters' cones misses the read data and ``ID``
+       registers, whose cones also change.
+     - medium
+     - The endpoint list is every register, clock gate enable and output
+       whose fan-in cone differs in function between the netlists
+       (``flow/eco_cones.py``).
+     - Equivalence of the ECO netlist with the patched RTL (sign-off
+       ``rtl`` and ``equiv``).
+   * - CR-6
+     - A write-back that ended with ERROR across a core reset, repeated
+       later, subtracts from the new count.
+     - low
+     - None needed, since the write is gone.
+     -
+   * - RV-1
+     - If synthesis had dropped the read data flops of bits 31:16, which are
+       constant in revision 1, the ECO would have to add flops outside the
+       counters on other clocks.
+     - high
+     - Does not apply. The synthesis script keeps every register of the
+       source, so all read data flops of bits 31:16 exist in the released
+       netlists with their D held at zero.
+     - ``flow/eco_cones.py`` finds 34 changed endpoints at 4 channels, all
+       of them released registers, and 128 new flops, all counter bits.
+   * - RV-2
+     - Bits above 15 and the wrap are never reached in a bench run.
+     - medium
+     - As CR-2.
+     - As CR-2.
+   * - RV-3
+     - A core reset between two polls clears the counters, so the modulo
+       difference undercounts without any sign.
+     - medium
+     - The interface specification states that a core reset clears both
+       counters and that a difference is valid only if no core reset lies
+       between the reads.
+     - Preset run of the core reset alone in mid-traffic.
+   * - RV-4
+     - Stitching new flops into the nearest chain can mix clock domains.
+     - medium
+     - New flops join the chain of the nearest released flop on the same
+       clock root.
+     - Scan shift simulation of the ECO netlist; sign-off ``crossings``.
+   * - RV-5
+     - Hold and antenna repair after routing leave their new nets unrouted.
+     - medium
+     - The routed repair's buffers are placed and their nets routed again
+       before refill; the step fails on any router violation.
+     - ``finish`` step reports; sign-off ``routing`` and ``antenna``.
+   * - RV-6
+     - The goals on added cells and rerouted nets have no figure.
+     - low
+     - The estimate is written in run record "Counter ECO"; a rerouted net
+       is one whose routed shapes differ, as sign-off counts it.
+     - Goals of the ECO configurations.
+   * - RV-7
+     - Filler removed only at the ideal positions leaves the legalizer no
+       room.
+     - low
+     - As CR-3: the cell goes to the nearest run of filler.
+     - As CR-3.
+   * - RV-8
+     - The same-cycle read and increment cannot be placed in one cycle from
+       the ports.
+     - low
+     - At the ports the outcome is one cycle's full count. The exact cycle
+       rule is checked inside the design by the preset runs.
+     - Preset run of a read in the cycle of an increment.
+   * - RV-9
+     - Only the GDS is rebuilt, so the models lack the new read timing.
+     - low
+     - Every hand-off view is built again from the ECO database.
+     - Open: revision 2's views are not built yet (README).

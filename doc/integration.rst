@@ -232,6 +232,30 @@ which the synchronized reset ends, an address phase gets a two-cycle ERROR
 response and has no effect. An access in the first cycle after that
 completes normally.
 
+Counters
+--------
+
+Revision 2 of both macros widens ``EVENT_COUNT[c]`` and ``DROP_COUNT[c]`` to
+32 bits. They wrap and take no write, so software keeps the last value it
+read and takes the difference of two reads modulo 2^32. The difference is
+right only if the counter wrapped at most once between the reads, which
+bounds the poll interval. A record is dropped only when a channel fires
+with the queue full, so a drop counter never runs faster than the event
+counter of its channel.
+
+==============================================  ==================  ======================
+Event rate of one channel                       Wrap period         Longest poll interval
+==============================================  ==================  ======================
+Default ``HOLDOFF``, snapshots off (312,500/s)  13,744 s (3.8 h)    13,744 s
+One event per channel sample (20 Msps)          214.7 s             214.7 s
+==============================================  ==================  ======================
+
+Poll at least once in the interval of the highest rate that your settings
+allow, with some margin. A core reset clears the counters, so after one the
+previous values must be taken as zero. Revision 1 counters are 16 bits wide
+and wrap after 0.21 s at the default holdoff, so their differences cannot be
+taken at a one-second poll.
+
 Scan
 ----
 

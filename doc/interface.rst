@@ -243,7 +243,7 @@ values on a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D50_4401
+     - 0x4D50_4401 (revision 1), 0x4D50_4402 (revision 2)
      - 31:0 identification
    * - 0x004
      - ``INSTANCE``
@@ -295,12 +295,13 @@ values on a core reset.
      - ``EVENT_COUNT[c]``
      - RO
      - 0
-     - 15:0 events fired, wrapping
+     - 15:0 events fired, wrapping (revision 1); 31:0 (revision 2)
    * - 0x0C0 + 4c
      - ``DROP_COUNT[c]``
      - RO
      - 0
-     - 15:0 records dropped because the queue was full, wrapping
+     - 15:0 records dropped because the queue was full, wrapping (revision
+       1); 31:0 (revision 2)
    * - 0x100 + 4i
      - ``COEFF[i]``
      - RW
@@ -311,6 +312,14 @@ Here ``c`` is the channel, 0 to 3 at the built size (0 to 7 at 8 channels,
 where ``ENABLE`` and ``SNAPSHOT_ENABLE`` have 8 bits and reset to 0xFF). The
 registers of absent channels read zero. Every access travels over the
 bridge, ``ID`` included.
+
+Revision 2 differs from revision 1 in ``ID`` and in the width of the event
+and drop counters, and in nothing else. Its counters are 32 bits wide, wrap
+from 0xFFFF_FFFF to 0, and take no write and no clear, so software takes the
+difference of two reads modulo 2^32. A core reset clears both counters like
+every other register, so a difference is valid only if no core reset lies
+between the two reads. A fabric reset alone leaves them counting. A revision
+1 counter's bits 31:16 read as zero.
 
 Where requests meet
 -------------------
@@ -355,3 +364,10 @@ Where requests meet
    * - Queue full when a record arrives
      - The record is dropped and counted; a snapshot record releases its
        channel.
+   * - Counter read in the same ``core_clk`` cycle as an increment of that
+       counter
+     - The unit answers with the count as it stood before that cycle's
+       increment, all bits from the same cycle (32 in revision 2), and the
+       increment shows in the next read. Seen from the AHB port, a read
+       returns one cycle's full count, before or after an increment that
+       falls near it.

@@ -865,3 +865,66 @@ the fabric side of the bridge. ``N`` is ``CHANNELS``.
 
 A register that two units share (``ENABLE`` and ``SNAPSHOT_ENABLE``, one
 nibble a lane) is answered by each for its own bits.
+
+Counter revision (revision 2)
+-----------------------------
+
+The chip's software polls ``EVENT_COUNT[c]`` and ``DROP_COUNT[c]`` about once
+a second. With snapshots off and the default holdoff a channel fires about
+312,500 times a second, and a full queue drops records as fast, so a 16-bit
+counter wraps every 0.21 s and two reads a second apart cannot be compared.
+Revision 2 widens both counters of every channel to 32 bits and sets ``ID``
+to 0x4D50_4402. Nothing else changes. A 32-bit counter wraps after about
+3.8 hours at 312,500 events a second, and after 215 s at one event per
+channel sample (20 Msps).
+
+Each counter keeps its clock gate, and its 16 new flops are clocked from that
+gate's output with the same reset. That adds 128 flops at 4 channels and 256
+at 8. The read data registers of the lanes and of ``event_merge`` already
+exist for bits 31:16 and read zero there in revision 1. A read returns all 32
+bits of a counter from one clock, because the unit registers its read data in
+one cycle.
+
+Method
+~~~~~~
+
+Both released macros are changed by a functional ECO on their routed
+databases, so that revision 1 stays buildable and signed off. The RTL,
+testbench, model and case generator changes are one patch,
+``eco/counters/counters.patch``, which ``make`` applies to a copy of the
+repository's files under ``build/counters/``. The patched RTL is synthesized
+with the released synthesis script, and the ECO script then works on the
+routed database that ``make`` rebuilds from the released files:
+
+#. List the endpoints. These are the registers, clock gate enables and
+   outputs whose fan-in cone differs between the released and the patched
+   netlists: the counters, the read data registers of the lanes and of
+   ``event_merge``, and the ``ID`` path in ``cfg_bus``.
+#. Copy those cones into the routed database, reusing every existing net
+   whose cone is the same in both netlists, and remove the gates left
+   without a load. Register names match between the netlists.
+#. Remove filler only where the new cells go, and place the new cells and
+   flops near their loads with every existing logic cell locked.
+#. Clock each new flop from its counter's gated clock net and stitch it into
+   the scan chain that passes nearest. The ports and the clock tree buffers
+   do not change.
+#. Repair the design and setup on the new cells and the nets that they drive
+   or load, route the touched nets incrementally, repair hold and antennas,
+   and refill. Fill and GDS follow as for the released layout.
+
+Targets
+~~~~~~~
+
+Every target of the released macros holds for revision 2. The ECO has its own
+targets, counted over logic cells (filler, decap and tap cells aside) and
+checked by its sign-off configuration against the released routed database.
+
+=====================  ===================================================
+Figure                 Target
+=====================  ===================================================
+Cells moved            0
+Cells added            at most twice the estimate made before the first run
+Nets rerouted          at most twice the estimate made before the first run
+Clock tree             unchanged but for the new flops as sinks
+Ports, pins, outline   unchanged
+=====================  ===================================================
