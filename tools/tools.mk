@@ -41,6 +41,8 @@ export REPAIR_DESIGN_HOOK := tools/repair_design.tcl
 export EXTRACT_HOOK := tools/extract.tcl
 export CLOCK_TREE_HOOK := tools/clock_tree.tcl
 export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+export COUNTERS_ROUTE_HOOK := tools/counters_route.tcl
+export COUNTERS_REPAIR_HOOK := tools/counters_repair.tcl
 
 # The routed layout that every later step reads
 ROUTED_STAGE := eco
