@@ -9,6 +9,8 @@ include tools/tools.mk
 CONFIG := signoff/$(DESIGN_NAME).toml
 include tools/sim.mk
 include tools/views.mk
+include flow/counters.mk
+include tools/counter_sim.mk
 
 .PHONY: all cases check-cases bench early check-supply check-route equiv-routed scan-routed clock-routed ci signoff level-ci level-signoff
 
@@ -150,7 +152,16 @@ LEVELS := bonham_mpd bonham_mpd8
 ci: check-cases check-abutment
 	@for level in $(LEVELS); do echo "ci: level $$level"; $(MAKE) level-ci LEVEL=$$level || exit 1; done
 
-level-ci: bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef
+level-ci: bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef counters-bench
+
+# Revision 2's testbench on the patched sources, through the ECO's configuration, the patched model's self-check,
+# and the counter preset runs on the patched RTL and on its synthesized netlist
+.PHONY: counters-bench
+counters-bench: counters-src $(COUNTERS_NETLIST)
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_counters.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/counters_bench
+	cd $(COUNTERS_SRC) && $(PYTHON) model/check_model.py --channels $(or $(CHANNELS),8)
+	$(MAKE) counter-presets
+	$(MAKE) counter-presets COUNTER_NETLIST=$(COUNTERS_NETLIST)
 
 # Whole sign-off and the project's own checks; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
@@ -159,3 +170,16 @@ signoff: check-abutment
 
 level-signoff: gds views check-sums check-views-signoff check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
+	$(MAKE) counters-signoff
+
+# Revision 2: the ECO on the released routed database, its own checks and its sign-off configuration
+.PHONY: counters-signoff
+counters-signoff: counters-gds counters-scan counters-picture
+	$(MAKE) counter-presets COUNTER_NETLIST=$(COUNTERS_DIR)/finish/$(DESIGN_NAME).v
+	$(MAKE) counter-climb COUNTER_NETLIST=$(COUNTERS_DIR)/finish/$(DESIGN_NAME).v
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_counters.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)_counters
+
+# Shift through every chain of the ECO netlist
+.PHONY: counters-scan
+counters-scan: $(COUNTERS_DB)
+	$(MAKE) scan-shift SCAN_NETLIST=$(COUNTERS_DIR)/finish/$(DESIGN_NAME).v SCAN_DIR=$(COUNTERS_DIR)/scan

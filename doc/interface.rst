@@ -226,6 +226,10 @@ The macro sustains 8 channel samples every 15 clocks at 4 channels (16 at
 Registers
 ---------
 
+As AHB-Lite defines, ``ahb_hrdata`` carries read data only in the last cycle
+of a read's data phase, when ``ahb_hreadyout`` is high with an OKAY
+response. Its value in every other cycle is not defined.
+
 Accesses are 32-bit (``ahb_hsize`` = 2) at word-aligned addresses. Any other
 size, or a misaligned address, ends with a two-cycle ERROR response and has
 no effect. Unused addresses read as zero and ignore writes. Unused bits read
