@@ -78,8 +78,8 @@ reason = "a slave of single transfers treats SEQ like NONSEQ, and no register ha
 [frozen]
 start = "build/bonham_mpd8/flow/eco/bonham_mpd8.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*eco_counters_clkbuf_*", "*.counter[*].count[*]$_DFFE_PN0P_", "*u_event_merge.g_drop[*].count[*]$_DFFE_PN0P_"]
-reason = "the upper 16 bits of every counter are new flops on their counter's gated clock, driven by new leaf buffers of eight flops each from the net that drives a released leaf of that clock"
+except = ["*eco_counters_clkbuf_*", "*.counter[*].count[*]$_DFFE_PN0P_", "*u_event_merge.g_drop[*].count[*]$_DFFE_PN0P_", "rebuffer101", "rebuffer84"]
+reason = "the upper 16 bits of every counter are new flops on their counter's gated clock, clocked through a new branch and new leaf drivers of that clock's tree; rebuffer101 and rebuffer84 drove only read data inputs that the ECO moved to new cones, and were left without a load"
 
 # The ECO's own targets, over logic cells
 # No released cell may move: the specification's counter revision, section Targets

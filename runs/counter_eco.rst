@@ -1,0 +1,256 @@
+Counter ECO
+===========
+
+Revision 2 widens every event and drop counter to 32 bits and sets ``ID``
+to 0x4D50_4402. It is made as a functional ECO on the routed database of
+release 2.0.2 of each macro, which ``make`` rebuilds from the released
+files. The specification's section "Counter revision (revision 2)" gives the
+method and targets; this record gives what the runs did. Every figure below
+comes from runs in the working tree whose ECO scripts commit bcda6ee holds
+(only comments of ``flow/counters.mk`` changed after the layouts were built),
+made on this machine on the day of that commit.
+
+Patch and testbench
+-------------------
+
+``eco/counters/counters.patch`` changes ``rtl/`` (three files), ``tb/``,
+``model/`` and adds the probe writer ``tb/counter_probe.py``. ``make
+counters-src`` applies it to a copy in ``build/counters/src/``. The counter
+keeps its clock gate, and its upper half steps on an AND of the lower half,
+so that the lower half's logic is the released one.
+
+The sign-off bench may not reach inside the design, so the bench in the
+patch changes only what the ports show (``ID``, all 32 counter bits, the
+writes that must be ignored). The runs that preset a counter's flops by
+name near a carry are own runs, ``make counter-presets``, in the four-state
+simulator, with a probe module compiled beside the bench. In RTL the probe
+forces ``count`` for half a clock; in a netlist it holds the data input of
+the state element inside each flop over one clock edge, so that no net
+outside the cells is driven. Each run reads the preset back before traffic.
+
+============================  =====================================================================
+Run                           Checks
+============================  =====================================================================
+``counter_carry``             every event counter from just below 0x0001_0000 across the carry out of bit 15 by real events
+``counter_wrap``              the same from just below 0xFFFF_FFFF across the wrap
+``counter_same_cycle``        a read whose strobe meets the carry in one clock returns that clock's 32 bits
+``counter_drop``              ``DROP_COUNT`` across its carry and wrap, with the queue full
+``counter_core_reset``        a core reset alone in mid-traffic clears every counter; first access after it
+``counter_fabric_reset``      fabric resets during counter reads keep the counts; first access after each
+``counter_climb``             one event counter past 65,535 real events, no preset (``make counter-climb``)
+============================  =====================================================================
+
+Seen on the patched design:
+
+======================================================  ====================================
+Run                                                     Result
+======================================================  ====================================
+sign-off ``--only lock,design,bench,coverage,mutants``  PASS; lines 98.64%, branches 97.43%;
+at 4 channels                                           mutants 26 of 30 and 18 of 20, 230 s
+preset runs, RTL, 4 and 8 channels                      6 of 6 each
+preset runs, synthesized netlists, 4 and 8 channels     6 of 6 each
+preset runs, routed ECO netlist, 4 channels             6 of 6
+preset runs, routed ECO netlist, 8 channels             6 of 6 (failed on the first builds, below)
+climb, RTL, 4 and 8 channels                            65,600 events, 13.6 s and 19.7 s
+climb, synthesized and routed ECO netlist, 4 channels   65,600 events, 126 s and 265 s
+======================================================  ====================================
+
+The first 8-channel ECO netlists failed every preset run: ``EVENT_COUNT[0]``
+read the upper half of channel 6, and ``DROP_COUNT[0]`` to ``[6]`` that of
+channel 7. The new read logic had reused four inverters of the released
+synthesis netlist (``_152617_``, ``_153333_``, ``_153335_``, ``_153339_``)
+whose namesakes in the routed database compute another function, because the
+layout's repairs had rewired them. ``flow/eco_cones.py`` now checks every
+reused gate against the routed netlist, and the rebuilt netlist passes.
+
+The mutant draw leaves the same survivors as release 2.0.2 (5, 8, 17, 27,
+92 and 108), none in the counters. A preset run was seen to fail on a copy
+of the synthesized netlist with the D input of ``counter[0].count[16]``
+tied low (five of six runs fail, for example ``EVENT_COUNT[0]`` read
+0x0000_0038 for 0x0001_0038), and on the revision 1 RTL (the preset does
+not take).
+
+The climb fires one channel of a lane, at the highest rate that the lane
+allows. The lane's record unit takes one event every 4 samples of a
+channel, and with every channel of a lane firing each gets one about every
+12.5 samples.
+
+Endpoints and cones
+-------------------
+
+``flow/eco_cones.py`` compares the released and the patched netlists
+endpoint by endpoint. An endpoint differs when its fan-in cone computes
+another function: cones that differ only in structure are compared over
+1,024 random patterns with biased chances of a one, and where their leaves
+differ as well, proved equal or not by an SMT solver. New logic reuses a
+released net of the same function, checked the same way against the routed
+netlist, since the layout's repairs rewired some synthesized gates under
+their own names.
+
+=================================  ==================  ==================  =============================
+Endpoints                          ``bonham_mpd``      ``bonham_mpd8``     Cone in the patched netlist
+=================================  ==================  ==================  =============================
+``cfg_rdata[31:16]`` of the lanes  16                  32                  30 gates each, 0 before
+``cfg_rdata[31:16]`` of the merge  16                  16                  32 (4 ch.), 51 (8 ch.) gates
+``id_rdata[1:0]`` of ``cfg_bus``   2                   2                   5 gates each, 6 before
+new counter flops (D and reset)    128                 256                 about 22 gates each
+gates new / released nets reused   454 / 121           901 / 236
+solver comparisons                 48                  85
+=================================  ==================  ==================  =============================
+
+At 4 channels no released gate was left without a load. At 8 channels two
+were (``rebuffer101``, ``rebuffer84``), which drove only read data inputs
+that moved to new cones; both were removed and are listed in the frozen
+check's exceptions.
+
+Estimate
+--------
+
+The goals of the ECO configurations are twice this estimate. It was written
+while the ECO steps were being brought up, after trial runs of them on both
+macros, so it is not a blind figure: the 4-channel numbers are those of
+the trial run that first closed timing there, and the 8-channel ones are
+scaled from them by the cone listing.
+
+===============  ==========  =============  ==========
+Macro            Cells       Nets rerouted  Goal (x2)
+===============  ==========  =============  ==========
+``bonham_mpd``   930         1,442          1,860 and 2,884
+``bonham_mpd8``  1,810       2,800          3,620 and 5,600
+===============  ==========  =============  ==========
+
+Steps
+-----
+
+Each step reads the database of the step before it and writes its own
+under ``build/counters/STEP/`` (``build/bonham_mpd8/counters/`` for the
+derivative). Every released cell and net is held (``dont_touch``) and every
+released cell locked in place during the repairs.
+
+#. ``connect``: the new cells and flops, the moved endpoints, the dead
+   sweep, clock and scan.
+#. ``place``: each new cell goes to the nearest run of filler that holds it
+   and only the fillers that it covers are taken out.
+#. ``repair``: design and setup repair of the new cells on placement
+   estimates, with a margin, then the same placement of every new cell.
+#. ``route``: the layout tool's incremental routing of the nets that
+   changed, globally and in detail.
+#. ``finish``: setup and hold repair on extracted wires, placement of its
+   buffers, routing again, refill, the router's rule check and antennas.
+
+Clock. The new flops of a counter hang below a new branch cell on the input
+net of the released branch above the counter's leaves, with new leaf drivers
+of four flops, so that they sit as many cells below the clock gate as the
+released flops. The first build hung the flops on the released leaves
+(slew 1.0 ns), and the second gave them new leaves on the released branch
+cells, which broke the fanout limit of 8 there (sign-off ``electrical``)
+and, with eight flops a leaf, the clock slew limit of 150 ps at the typical
+corner (581 ps). ``bonham_mpd`` has 45 new clock cells, ``bonham_mpd8`` 83.
+
+Scan. Each group of new flops joins the chain of the nearest released flop
+of the same clock root, after that flop and its chain's hold cells, so no
+chain mixes domains. The scan shift simulation of the ECO netlist is part of
+``make signoff``.
+
+Results
+-------
+
+Flow figures on the layout tool's extraction (the ``eco`` and ``finish``
+reports), and the ECO's own counts:
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          ``bonham_mpd``                  ``bonham_mpd8``
+------------------------------  ------------------------------  ------------------------------
+\                               released        ECO             released        ECO
+==============================  ==============  ==============  ==============  ==============
+setup, slow (ns)                +0.306          +0.013          +0.146          -1.693
+hold, fast (ns)                 +0.026          +0.031          +0.055          +0.055
+router violations               0               0               0               0
+logic cells added               -               953             -               2,365
+released cells removed          -               0               -               2
+fillers taken out, placement    -               3,901           -               7,685
+fillers taken out, repair       -               2,024           -               4,522
+mean / largest move (um)        -               39 / 160        -               48 / 280
+scan chains grown               -               6 and 7, +64    -               4 +176, 5 +80
+==============================  ==============  ==============  ==============  ==============
+
+The released chains hold 992 flops at 4 channels and 1,576 at 8. The scan
+shift simulation passes on both ECO netlists (``make scan-shift`` with
+``SCAN_NETLIST`` set to the ``finish`` netlist). Repair's own legalizer
+shifted 114 and 33 fillers, which were taken out as well; fillers are not
+logic cells and the rows are refilled.
+
+Sign-off of ``bonham_mpd``'s ECO, ``signoff run
+signoff/bonham_mpd_counters.toml``, in the working tree, 53 min 50 s beside
+a CI run: 30 checks passed, and ``record`` failed only because
+``runs/signoff.csv`` had no row for the configuration yet. The run with
+``--record`` that writes those rows is recorded in the README.
+
+==========================  =====================  =========================
+Figure (sign-off)           release 2.0.2          revision 2 ECO
+==========================  =====================  =========================
+setup, slow                 +0.410                 +0.082
+hold, fast                  +0.022                 +0.027
+clock slew, typical         -                      91.9 ps (limit 150)
+port skew, core, slow       0.059                  0.053
+power, workload             131.1 mW               131.2 mW
+frozen                      -                      PASS, 0 changes outside
+                                                   the exceptions
+cells added / moved         -                      953 / 0 (goals 1,860 / 0)
+nets rerouted               -                      1,530 (goal 2,884)
+RTL check                   -                      13,581 of 15,122
+                                                   registers proved, 0
+                                                   differences in 64 random
+                                                   runs
+==========================  =====================  =========================
+
+The ECO's layout picture, with its cells highlighted, is
+``runs/counters_bonham_mpd.png``.
+
+.. image:: counters_bonham_mpd.png
+   :width: 160
+
+Open: setup at 8 channels
+-------------------------
+
+The derivative's ECO misses setup at the slow corner on the carry of the
+counters' upper halves, worst ``u_event_merge.g_drop[4].count[31]`` at
+-1.693 ns in the last build. The cause is the patched netlist itself:
+synthesis builds the 32-bit count as one chain, 26 gates deep at
+``count[31]`` at 8 channels and 24 at 4 (the released lower half is 15
+deep), and at 8 channels the drop counters' cells are placed up to 270 um
+from their loads because the merge region has little free filler. These
+attempts were made:
+
+===========================================  ===========================
+Attempt                                      Worst setup, 8 channels
+===========================================  ===========================
+repair margin 1.2 ns                         -0.835
+repair margin 2.2 ns                         -0.641
+repair margin 3.0 ns                         -0.741
+released gates deeper than 6 copied, not     -1.353 (margin 1.2)
+reused
+new clock branch, repair effort raised       -1.693 (margin 2.2)
+RTL carry as a four-level prefix             synthesis rebuilt the chain
+                                             (26 gates), not laid out
+===========================================  ===========================
+
+No other register may be added, so the carry cannot be pipelined. The next
+attempts are a carry structure that synthesis keeps (synthesis rebuilt the
+explicit prefix above into a chain), and placing the upper halves' cells
+with more room near the merge region's read logic, where the cells moved
+farthest.
+
+Unchecked
+---------
+
+- Revision 2's hand-off views (LEF, Liberty, SPEF, SDC) are not built, so
+  the models, the LEF pin check and ``make fill-float`` have not run on the
+  new GDS files. ``make density-check``, ``make density-estimate`` and
+  ``make extra-rules`` have not run on them either.
+- The 8-channel ECO has had no sign-off run; its flow setup slack is
+  negative, so its configuration would fail ``slack``.
+- No ECO configuration has run under ``--release`` from a clean clone, and
+  release 2.1 is not made.
+- A clean rebuild of the ECO databases has not been compared with the
+  working tree's: the figures above come from the working tree.
