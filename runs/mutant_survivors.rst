@@ -174,3 +174,21 @@ checker counts reset ticks on two clocks only with ``settle_on``, so their
 verdicts are not used here. The comparison is between two syntheses of the draw's design. The
 draw's design with every mutant off was not itself proved equal to the RTL
 sources.
+
+Mutant 5 and the read data outside a read
+-----------------------------------------
+
+Mutant 5 leaves ``send_valid`` of ``cfg_bus`` without reset, so after a core
+reset that cuts an access short a stale strobe may run through the core as
+a read of address 0 (``ID``), whose answer the fabric side ignores by tag.
+The checker's difference at ``ahb_hrdata[0]`` (bit 0 of ``ID``) after a
+13-tick reset fits that case if it lies outside a read's data phase. The
+BONHAM-MPD interface specification, section Registers, now states the
+AHB-Lite rule that ``ahb_hrdata`` carries read data only in the last cycle
+of a read's data phase with ``ahb_hreadyout`` high and an OKAY response,
+and that its value in every other cycle is not defined. Under that rule
+both outcomes stand, and the testbench samples read data only in those
+cycles. The checker's witness was incomplete, so it was not seen whether
+its difference lies in such a cycle; the mutant stays listed. The draw on
+revision 2's patched design (run record "Counter ECO") leaves the same
+survivors at 4 channels.
