@@ -48,11 +48,11 @@ Run                                                     Result
 sign-off ``--only lock,design,bench,coverage,mutants``  PASS; lines 98.64%, branches 97.43%;
 at 4 channels                                           mutants 26 of 30 and 18 of 20, 230 s
 preset runs, RTL, 4 and 8 channels                      6 of 6 each
-preset runs, synthesized netlists, 4 and 8 channels     6 of 6 each
+preset runs, synthesized netlists, 4 and 8 channels     6 of 6 each (CI runs them)
 preset runs, routed ECO netlist, 4 channels             6 of 6
 preset runs, routed ECO netlist, 8 channels             6 of 6 (failed on the first builds, below)
 climb, RTL, 4 and 8 channels                            65,600 events, 13.6 s and 19.7 s
-climb, synthesized and routed ECO netlist, 4 channels   65,600 events, 126 s and 265 s
+climb, routed ECO netlist, 4 channels                   65,600 events, 1,970,009 clocks, 191.8 s
 ======================================================  ====================================
 
 The first 8-channel ECO netlists failed every preset run: ``EVENT_COUNT[0]``
@@ -183,8 +183,10 @@ logic cells and the rows are refilled.
 Sign-off of ``bonham_mpd``'s ECO, ``signoff run
 signoff/bonham_mpd_counters.toml``, in the working tree, 53 min 50 s beside
 a CI run: 30 checks passed, and ``record`` failed only because
-``runs/signoff.csv`` had no row for the configuration yet. The run with
-``--record`` that writes those rows is recorded in the README.
+``runs/signoff.csv`` had no row for the configuration yet. The same
+command with ``--record`` on the same layout then gave SIGNOFF PASS, 30
+checks passed, and wrote the configuration's rows into ``runs/signoff.csv``.
+Neither run was under ``--release`` or in a clean clone.
 
 ==========================  =====================  =========================
 Figure (sign-off)           release 2.0.2          revision 2 ECO

@@ -16,6 +16,23 @@ bonham_mpd,setup_slack_ns,0.409862
 bonham_mpd,synth_cells,99927
 bonham_mpd,timed_endpoints,90470
 bonham_mpd,wire_length_um,5.25046e+06
+bonham_mpd-counters,bench_channel_samples_per_15_clocks,8
+bonham_mpd-counters,bench_cycles,46037
+bonham_mpd-counters,bench_snapshot_packet_clocks,262
+bonham_mpd-counters,bench_worst_blind_clocks,515
+bonham_mpd-counters,cell_area_um2,1.90692e+06
+bonham_mpd-counters,core_area_um2,3.32245e+06
+bonham_mpd-counters,die_area_um2,3.36881e+06
+bonham_mpd-counters,excepted_endpoints,30558
+bonham_mpd-counters,exceptions,10
+bonham_mpd-counters,hold_slack_ns,0.026832
+bonham_mpd-counters,max_delays_ns,46.667
+bonham_mpd-counters,period_ns,6.667
+bonham_mpd-counters,power_mw,131.223
+bonham_mpd-counters,setup_slack_ns,0.081577
+bonham_mpd-counters,synth_cells,100693
+bonham_mpd-counters,timed_endpoints,91302
+bonham_mpd-counters,wire_length_um,5.43665e+06
 bonham_mpd8,bench_channel_samples_per_15_clocks,16
 bonham_mpd8,bench_cycles,46578
 bonham_mpd8,bench_snapshot_packet_clocks,262
