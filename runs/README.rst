@@ -419,3 +419,25 @@ or the placed design area.
      - 0
      - 5,328,414 (die)
      - ``release_2.0.2.rst``
+   * - counter ECO, ``bonham_mpd``, working tree
+     - bcda6ee
+     - 4
+     - sign-off ``--record``, SIGNOFF PASS
+     - +0.082
+     - 0
+     - +0.027 (fast, both modes)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``counter_eco.rst``
+   * - counter ECO, ``bonham_mpd8``, working tree
+     - bcda6ee
+     - 8
+     - ECO ``finish`` step (flow extraction)
+     - -1.693
+     - -46.739
+     - +0.055 (fast, both modes)
+     - 0
+     - 0
+     - 5,328,414 (die)
+     - ``counter_eco.rst``
