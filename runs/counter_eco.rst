@@ -63,8 +63,9 @@ whose namesakes in the routed database compute another function, because the
 layout's repairs had rewired them. ``flow/eco_cones.py`` now checks every
 reused gate against the routed netlist, and the rebuilt netlist passes.
 
-The mutant draw leaves the same survivors as release 2.0.2 (5, 8, 17, 27,
-92 and 108), none in the counters. A preset run was seen to fail on a copy
+The mutant draw leaves the same survivors as the release's draw (5, 8, 17,
+27, 92 and 108; the release's 26, ``u_pfb.line`` never reset, is numbered 27
+here), none in the counters. A preset run was seen to fail on a copy
 of the synthesized netlist with the D input of ``counter[0].count[16]``
 tied low (five of six runs fail, for example ``EVENT_COUNT[0]`` read
 0x0000_0038 for 0x0001_0038), and on the revision 1 RTL (the preset does
