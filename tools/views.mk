@@ -8,6 +8,8 @@ VIEWS_KEPT := views
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow typ fast
 VIEWS_DB := $(ROUTED_DB)
+VIEWS_GDS := $(GDS_FILE)
+VIEWS_LAYOUT := $(ROUTED_DEF)
 VIEWS_MODEL_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(DESIGN_NAME)_$(mode)_model.sdc)
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
@@ -79,7 +81,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/handoff_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -102,7 +104,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_EXTRACTION := $(addprefix $(SIGNOFF_EXTRACTION_DIR)/,report.json layout/final.v \
     $(foreach corner,slow typ fast,parasitics/$(SIGNOFF_CORNER_$(corner)).spef))
-$(SIGNOFF_EXTRACTION) &: $(ROUTED_DB)
+$(SIGNOFF_EXTRACTION) &: $(VIEWS_DB)
 	$(SIGNOFF) run $(CONFIG) -j $(VIEWS_THREADS) --only parasitics --out $(SIGNOFF_EXTRACTION_DIR)
 
 # Copy them out of the run folder, under the names of the views
@@ -122,7 +124,7 @@ $(SIGNOFF_VIEWS) &: $(SIGNOFF_EXTRACTION)
 VIEWS_EXTRACTIONS ?= layout signoff
 VIEWS_CHECK_SIGNOFF := $(VIEWS_CHECK_COMMON) --extractions $(VIEWS_EXTRACTIONS) \
     --signoff-netlist $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME).v --signoff-report $(SIGNOFF_VIEWS_DIR)/report.json \
-    --signoff-layout $(ROUTED_DEF) \
+    --signoff-layout $(VIEWS_LAYOUT) \
     $(foreach corner,$(VIEWS_CORNERS),--signoff-spef $(corner)=$(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
     --work $(VIEWS_WORK)/check_signoff
 check-views-signoff: $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIGN_NAME).v $(SIGNOFF_VIEWS) \
