@@ -4,10 +4,19 @@ COUNTERS_PATCH := eco/counters/counters.patch
 
 # Setup slack that the repair of the new cells aims for on placement estimates, which read the new carry paths over
 # 1 ns faster than the routed design. The derivative aims higher, since its drop counters sit farther from their read
-# logic; its setup is still open (run record "Counter ECO").
+# logic (run record "Counter ECO").
 COUNTERS_SETUP_MARGIN.bonham_mpd := 1.2
 COUNTERS_SETUP_MARGIN.bonham_mpd8 := 2.2
 export COUNTERS_SETUP_MARGIN := $(COUNTERS_SETUP_MARGIN.$(DESIGN_NAME))
+
+# Passes that move the new cells to shorten their wires, and rounds of repair, each timed on the places that the
+# round before left. At 4 channels one round closed setup without refinement, so its signed-off layout stands.
+COUNTERS_REFINE_PASSES.bonham_mpd := 0
+COUNTERS_REFINE_PASSES.bonham_mpd8 := 4
+COUNTERS_REPAIR_ROUNDS.bonham_mpd := 1
+COUNTERS_REPAIR_ROUNDS.bonham_mpd8 := 3
+export COUNTERS_REFINE_PASSES := $(COUNTERS_REFINE_PASSES.$(DESIGN_NAME))
+export COUNTERS_REPAIR_ROUNDS := $(COUNTERS_REPAIR_ROUNDS.$(DESIGN_NAME))
 
 COUNTERS_SRC := build/counters/src
 COUNTERS_DIR := $(BUILD_DIR)/counters

@@ -129,3 +129,107 @@ proc free_interval {y x0 x1} {
     }
     set ::gaps($y) $runs
 }
+
+# Half perimeter of a net's pins, leaving out scan pins and the cells in skip
+proc net_length {net {skip {}}} {
+    set box {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] in {SCD SCE} || $inst in $skip} {
+            continue
+        }
+        set cell_box [$inst getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+    }
+    if {$box eq ""} {
+        return ""
+    }
+    return $box
+}
+
+# Signal and clock nets of a cell that its place can shorten
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {SCD SCE}} {
+            continue
+        }
+        if {[llength [$net getITerms]] > 64 || [llength [$net getBTerms]]} {
+            continue
+        }
+        lappend nets $net
+    }
+    return [lsort -unique $nets]
+}
+
+# Wire length of a set of nets
+proc cells_length {nets} {
+    set total 0
+    foreach net $nets {
+        set box [net_length $net]
+        if {$box ne ""} {
+            lassign $box x0 y0 x1 y1
+            set total [expr {$total + $x1 - $x0 + $y1 - $y0}]
+        }
+    }
+    return $total
+}
+
+# Move each cell to the gap nearest the median of its nets' other pins, keeping the move only where the wire
+# length of its nets falls. The first legal places go by where each cell's neighbours wanted to be, so chains of new
+# cells zig-zag between gaps until they are placed again from each other's legal places.
+proc refine_cells {cells passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set moved 0
+        set gain 0
+        foreach inst $cells {
+            set nets [cell_nets $inst]
+            set xs {}
+            set ys {}
+            foreach net $nets {
+                set box [net_length $net [list $inst]]
+                if {$box ne ""} {
+                    lassign $box x0 y0 x1 y1
+                    lappend xs $x0 $x1
+                    lappend ys $y0 $y1
+                }
+            }
+            if {![llength $xs]} {
+                continue
+            }
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set target_x [expr {[lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] - $width / 2}]
+            set target_y [expr {[lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]] - $height / 2}]
+            lassign [$inst getLocation] old_x old_y
+            if {abs($target_x - $old_x) + abs($target_y - $old_y) < $height} {
+                continue
+            }
+            set before [cells_length $nets]
+            set box [$inst getBBox]
+            free_interval [$box yMin] [$box xMin] [$box xMax]
+            place_in_gap $inst $target_x $target_y
+            set after [cells_length $nets]
+            if {$after < $before} {
+                incr moved
+                set gain [expr {$gain + $before - $after}]
+                continue
+            }
+            set box [$inst getBBox]
+            free_interval [$box yMin] [$box xMin] [$box xMax]
+            place_in_gap $inst $old_x $old_y
+        }
+        puts "refine: pass $pass, $moved cells moved, wire length [format %.1f [expr {$gain / 1000.0}]] um shorter"
+        if {!$moved} {
+            break
+        }
+    }
+}

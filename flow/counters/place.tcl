@@ -32,6 +32,9 @@ foreach inst $new_cells {
     puts $report "[$inst getName] [$inst getLocation] [format %.2f $distance]"
 }
 close $report
+
+# Shorten the new cells' wires from each other's legal places
+refine_cells $new_cells $::env(COUNTERS_REFINE_PASSES)
 set fillers [open $reports/removed_fillers.txt w]
 puts $fillers [join $::removed_fillers "\n"]
 close $fillers

@@ -17,38 +17,64 @@ foreach inst $new_cells {
     dict set ::placed_cells [$inst getName] 1
 }
 
-# Note where each new cell stands before repair resizes it
-array set footprint {}
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    set footprint([$inst getName]) [list [$box yMin] [$box xMin] [$box xMax] [[$inst getMaster] getName]]
-}
+# Repair slew, capacitance and setup on the new cells and their nets alone, then place every new cell again from
+# where repair left it, since repair may size or shift any of them
+proc repair_round {released_names reports first} {
+    set block [ord::get_db_block]
+    array set footprint {}
+    set open_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $released_names [$inst getName]] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend open_cells $inst
+        set box [$inst getBBox]
+        set footprint([$inst getName]) [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+    hold_released $released_names $open_cells
+    if {$first} {
+        source $::env(COUNTERS_REPAIR_HOOK)
+    }
+    estimate_parasitics -placement
+    if {$first} {
+        repair_design
+    }
+    # Aim above zero, because placement estimates read the new counters' carry paths faster than the routed and
+    # extracted design does. Only paths through new cells can change.
+    repair_timing -setup -setup_margin $::env(COUNTERS_SETUP_MARGIN)
 
-# Repair slew, capacitance and setup on the new cells and their nets alone
-hold_released $released_names $new_cells
-source $::env(COUNTERS_REPAIR_HOOK)
-estimate_parasitics -placement
-repair_design
-# Aim above zero, because placement estimates read the new counters' carry paths over 1 ns faster than the routed
-# and extracted design does. Only paths through new cells can change.
-repair_timing -setup -setup_margin $::env(COUNTERS_SETUP_MARGIN)
+    remove_shifted_fillers $released_names
+    read_filler_gaps sg13g2_fill_*
+    foreach name [array names footprint] {
+        lassign $footprint($name) y x0 x1
+        free_interval $y $x0 $x1
+    }
+    set ::placed_cells [dict create]
+    set count [place_repair_cells $released_names $reports/buffers.txt]
+    release_held
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $released_names [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            lappend cells $inst
+        }
+    }
+    refine_cells $cells $::env(COUNTERS_REFINE_PASSES)
+    return $count
+}
 
 set ::removed_fillers {}
-remove_shifted_fillers $released_names
-read_filler_gaps sg13g2_fill_*
-# Repair may size or shift any new cell, so every one is placed again from where repair left it
-foreach name [array names footprint] {
-    lassign $footprint($name) y x0 x1 master
-    free_interval $y $x0 $x1
-}
-set ::placed_cells [dict create]
 file delete $reports/buffers.txt
-set count [place_repair_cells $released_names $reports/buffers.txt]
+for {set round 1} {$round <= $::env(COUNTERS_REPAIR_ROUNDS)} {incr round} {
+    set count [repair_round $released_names $reports [expr {$round == 1}]]
+    puts "repair: round $round, $count cells placed again, [llength $::removed_fillers] fillers taken out"
+    if {$round < $::env(COUNTERS_REPAIR_ROUNDS)} {
+        estimate_parasitics -placement
+        report_worst_slack -max
+    }
+}
 set fillers [open $reports/removed_fillers.txt w]
 puts $fillers [join $::removed_fillers "\n"]
 close $fillers
-puts "repair: $count cells added by repair, [llength $::removed_fillers] fillers taken out"
-release_held
 check_released $released_names $reports/released_changes.txt
 check_placement -verbose
 
