@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/views.mk
 include flow/counters.mk
 include tools/counter_sim.mk
+include flow/counters_views.mk
 
 .PHONY: all cases check-cases bench early check-supply check-route equiv-routed scan-routed clock-routed ci signoff level-ci level-signoff
 
@@ -127,9 +128,12 @@ fill-timing: $(FILL_GROUND_DEF) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_DIR)/$(DESIG
 .PHONY: fill-float
 FILL_FLOAT_DIR := $(BUILD_DIR)/fill_float
 FILL_FLOAT_DEF := $(FILL_FLOAT_DIR)/$(DESIGN_NAME).def
-$(FILL_FLOAT_DEF): $(GDS_FILE) $(ROUTED_DB) flow/fill_def.py flow/fill.py
+FILL_FLOAT_GDS := $(GDS_FILE)
+FILL_FLOAT_DB := $(ROUTED_DB)
+FILL_FLOAT_LAYOUT := $(ROUTED_DEF)
+$(FILL_FLOAT_DEF): $(FILL_FLOAT_GDS) $(FILL_FLOAT_DB) flow/fill_def.py flow/fill.py
 	@mkdir -p $(@D)
-	$(GDS_PYTHON) flow/fill_def.py --def $(ROUTED_DEF) --gds $(GDS_FILE) --top $(DESIGN_NAME) --as fill --out $@
+	$(GDS_PYTHON) flow/fill_def.py --def $(FILL_FLOAT_LAYOUT) --gds $(FILL_FLOAT_GDS) --top $(DESIGN_NAME) --as fill --out $@
 
 # FILL_FLOAT_INPUT=$(ROUTED_DEF) with another FILL_FLOAT_DIR gives the same figures without the fill.
 FILL_FLOAT_INPUT ?= $(FILL_FLOAT_DEF)

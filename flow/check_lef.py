@@ -179,6 +179,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--netlist", help="netlist whose ports must all be pins of the abstract")
     parser.add_argument("--top", default="bonham_mpd")
+    parser.add_argument("--same-pins", metavar="LEF", help="earlier abstract whose outline and pins must be equal")
     args = parser.parse_args()
     failures = []
 
@@ -298,6 +299,31 @@ def main():
             failures.append(f"{layer}: {missing / macro['units'] ** 2:.4g} um2 of the outline is neither obstructed nor pin, "
                             f"for example at {microns(macro, point[0])}, {microns(macro, point[1])} um")
     print(f"check lef: outline coverage checked on {', '.join(SIGNAL_LAYERS)}", flush=True)
+
+    # Compare the outline and every pin with the earlier abstract
+    if args.same_pins:
+        print(f"check lef: reading {args.same_pins}", flush=True)
+        try:
+            earlier, earlier_unparsed = read_lef(args.same_pins)
+        except OSError as error:
+            sys.exit(f"check lef: FAIL {error}")
+        failures += [f"unparsed line {line}" for line in earlier_unparsed]
+        if earlier["size"] != macro["size"] or earlier["units"] != macro["units"]:
+            failures.append(f"outline {macro['size']} differs from {earlier['size']} of {args.same_pins}")
+        for name in sorted(set(pins) | set(earlier["pins"])):
+            if name not in pins:
+                failures.append(f"pin {name} of {args.same_pins} is missing")
+            elif name not in earlier["pins"]:
+                failures.append(f"pin {name} is not in {args.same_pins}")
+            else:
+                mine = pins[name]
+                theirs = earlier["pins"][name]
+                for field in ("direction", "use"):
+                    if mine[field] != theirs[field]:
+                        failures.append(f"pin {name} has {field} {mine[field]}, not {theirs[field]}")
+                if sorted(mine["rects"]) != sorted(theirs["rects"]):
+                    failures.append(f"pin {name} has shapes other than in {args.same_pins}")
+        print(f"check lef: {len(earlier['pins'])} pins of {args.same_pins} compared", flush=True)
 
     # Report
     for line in failures:
