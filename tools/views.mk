@@ -42,9 +42,10 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEWS_WORK)/i
 # Parasitics, one corner a session, from the layout tool's extraction, or copied from sign-off's
 # The copy gets a fixed date line, so that the view rebuilds to the same bytes.
 VIEWS_SPEF_SOURCE ?= layout
+SIGNOFF_VIEWS_DIR := $(BUILD_DIR)/signoff/extraction_views
 ifeq ($(VIEWS_SPEF_SOURCE),signoff)
 define views_parasitics
-$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef: $(BUILD_DIR)/signoff/extraction_views/$(DESIGN_NAME)_$(1).spef
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef: $(SIGNOFF_VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef
 	@mkdir -p $$(@D)
 	sed '/^\*DATE /s/.*/*DATE "from the sign-off extraction"/' $$< > $$@
 	@test -s $$@
@@ -110,7 +111,6 @@ $(SIGNOFF_EXTRACTION) &: $(VIEWS_DB)
 # Copy them out of the run folder, under the names of the views
 # The copies of the project in which the sign-off command plants faults leave out its run folders, even files that a
 # fault needs, so the check and its fault read these copies.
-SIGNOFF_VIEWS_DIR := $(BUILD_DIR)/signoff/extraction_views
 SIGNOFF_VIEWS := $(addprefix $(SIGNOFF_VIEWS_DIR)/,report.json $(DESIGN_NAME).v $(foreach corner,slow typ fast,$(DESIGN_NAME)_$(corner).spef))
 $(SIGNOFF_VIEWS) &: $(SIGNOFF_EXTRACTION)
 	@mkdir -p $(SIGNOFF_VIEWS_DIR)
