@@ -63,3 +63,8 @@ counters-clock: $(COUNTERS_DB) flow/clock_report.tcl
 	    CLOCK_REPORT_DEF=$(COUNTERS_DEF) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_EXTRACT=1 \
 	    CLOCK_REPORT_FILE=$(COUNTERS_DIR)/finish/reports/clock_$$corner.rpt $(REPORT_TOOL) flow/clock_report.tcl || status=1; \
 	done; exit $$status
+
+# Every released filler site holds a filler or a new cell
+.PHONY: counters-fillers
+counters-fillers: $(COUNTERS_DB) flow/check_fillers.py
+	$(PYTHON) flow/check_fillers.py --released $(ROUTED_DEF) --eco $(COUNTERS_DEF) --lef $(LEF_FILES)

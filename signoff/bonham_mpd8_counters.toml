@@ -49,23 +49,23 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 # Bridge handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.ack", "u_reg_bridge.ack_tag", "u_reg_bridge.req"]
+from = ["u_core.u_reg_bridge.ack", "u_core.u_reg_bridge.ack_tag", "u_core.u_reg_bridge.req"]
 reason = "four-phase request and acknowledge with its tag, each through sync_2ff"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_fabric_reset.stage2"]
+from = ["u_core.u_core_reset.stage2", "u_core.u_fabric_reset.stage2"]
 reason = "each side of the bridge sees the other domain's synchronized reset through sync_2ff"
 
 # Bridge data held while the handshake is high
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.req_write", "u_reg_bridge.req_addr", "u_reg_bridge.req_wdata", "u_reg_bridge.req_tag"]
+from = ["u_core.u_reg_bridge.req_write", "u_core.u_reg_bridge.req_addr", "u_core.u_reg_bridge.req_wdata", "u_core.u_reg_bridge.req_tag"]
 reason = "the request word is held while req is high and taken on the core side only after the synchronized req is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.ack_data"]
+from = ["u_core.u_reg_bridge.ack_data"]
 reason = "the read data is held while ack is high and taken on the fabric side only after the synchronized ack is seen"
 
 # Inputs that no register needs
@@ -96,3 +96,21 @@ max = 3620
 [[goal]]
 figure = "nets_rerouted"
 max = 5600
+
+# Faults of the ECO's own checks, each planted in a copy
+
+# Filler check: one filler taken out of the ECO's DEF
+[[fault]]
+name = "counters_filler_gone"
+build = "python3 tests/cases/faults/filler_gone.py build/bonham_mpd8/counters/finish/bonham_mpd8.def"
+command = "python3 flow/check_fillers.py --released build/bonham_mpd8/flow/eco/bonham_mpd8.def --eco build/bonham_mpd8/counters/finish/bonham_mpd8.def --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+says = "FAIL some released filler sites are empty"
+needs = ["build/bonham_mpd8/flow/eco/bonham_mpd8.def", "build/bonham_mpd8/counters/finish/bonham_mpd8.def"]
+
+# Revision 2's abstract: one east timestamp pin moved, so that its pins differ from revision 1's
+[[fault]]
+name = "counters_lef_moved_pin"
+build = "python3 tests/cases/faults/lef_moved_twin.py build/bonham_mpd8/counters/views/bonham_mpd8.lef"
+command = "python3 flow/check_lef.py build/bonham_mpd8/counters/views/bonham_mpd8.lef --same-pins views/bonham_mpd8.lef"
+says = "pin ts_out[5] has shapes other than in views/bonham_mpd8.lef"
+needs = ["build/bonham_mpd8/counters/views/bonham_mpd8.lef"]

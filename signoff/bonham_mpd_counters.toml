@@ -96,3 +96,21 @@ max = 1860
 [[goal]]
 figure = "nets_rerouted"
 max = 2884
+
+# Faults of the ECO's own checks, each planted in a copy
+
+# Filler check: one filler taken out of the ECO's DEF
+[[fault]]
+name = "counters_filler_gone"
+build = "python3 tests/cases/faults/filler_gone.py build/counters/finish/bonham_mpd.def"
+command = "python3 flow/check_fillers.py --released build/flow/eco/bonham_mpd.def --eco build/counters/finish/bonham_mpd.def --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+says = "FAIL some released filler sites are empty"
+needs = ["build/flow/eco/bonham_mpd.def", "build/counters/finish/bonham_mpd.def"]
+
+# Revision 2's abstract: one east timestamp pin moved, so that its pins differ from revision 1's
+[[fault]]
+name = "counters_lef_moved_pin"
+build = "python3 tests/cases/faults/lef_moved_twin.py build/counters/views/bonham_mpd.lef"
+command = "python3 flow/check_lef.py build/counters/views/bonham_mpd.lef --same-pins views/bonham_mpd.lef"
+says = "pin ts_out[5] has shapes other than in views/bonham_mpd.lef"
+needs = ["build/counters/views/bonham_mpd.lef"]
