@@ -5,10 +5,12 @@ Revision 2 widens every event and drop counter to 32 bits and sets ``ID``
 to 0x4D50_4402. It is made as a functional ECO on the routed database of
 release 2.0.2 of each macro, which ``make`` rebuilds from the released
 files. The specification's section "Counter revision (revision 2)" gives the
-method and targets; this record gives what the runs did. Every figure below
-comes from runs in the working tree whose ECO scripts commit bcda6ee holds
-(only comments of ``flow/counters.mk`` changed after the layouts were built),
-made on this machine on the day of that commit.
+method and targets; this record gives what the runs did. The figures of
+``bonham_mpd`` come from runs in the working tree whose ECO scripts commit
+bcda6ee holds; the scripts of commit b759601 rebuild the same DEF, netlist
+and GDS. The figures of ``bonham_mpd8`` come from runs in the working tree
+at commit b759601 and later commits that touch no ECO script. Neither comes
+from a clean clone.
 
 Patch and testbench
 -------------------
@@ -134,6 +136,9 @@ released cell locked in place during the repairs.
    and only the fillers that it covers are taken out.
 #. ``repair``: design and setup repair of the new cells on placement
    estimates, with a margin, then the same placement of every new cell.
+   At 8 channels the new cells are refined towards their nets after each
+   placement, and the repair runs in three rounds (section "Setup at 8
+   channels").
 #. ``route``: the layout tool's incremental routing of the nets that
    changed, globally and in detail.
 #. ``finish``: setup and hold repair on extracted wires, placement of its
@@ -164,22 +169,26 @@ Figure                          ``bonham_mpd``                  ``bonham_mpd8``
 ------------------------------  ------------------------------  ------------------------------
 \                               released        ECO             released        ECO
 ==============================  ==============  ==============  ==============  ==============
-setup, slow (ns)                +0.306          +0.013          +0.146          -1.693
-hold, fast (ns)                 +0.026          +0.031          +0.055          +0.055
+setup, slow (ns)                +0.306          +0.013          +0.146          +0.006
+hold, fast (ns)                 +0.026          +0.031          +0.055          +0.057
 router violations               0               0               0               0
-logic cells added               -               953             -               2,365
+logic cells added               -               953             -               2,207
 released cells removed          -               0               -               2
-fillers taken out, placement    -               3,901           -               7,685
-fillers taken out, repair       -               2,024           -               4,522
-mean / largest move (um)        -               39 / 160        -               48 / 280
+mean / largest first move (um)  -               39 / 160        -               48 / 280
+released fillers gone           -               5,142           -               11,984
 scan chains grown               -               6 and 7, +64    -               4 +176, 5 +80
 ==============================  ==============  ==============  ==============  ==============
 
+``make counters-fillers`` (``flow/check_fillers.py``) compares the fillers
+of the ECO's DEF with the released DEF. Of the length of the released
+fillers that are gone, 4,490 um lies under new logic cells and 343 um under
+fillers that the ECO placed again at 4 channels, and 9,565 um and 1,699 um
+at 8 channels; no site is left empty. Fillers are taken out and put back
+many times during the steps (the refinement at 8 channels moves cells out
+of gaps that it had opened), and ``finish`` refills the rows.
+
 The released chains hold 992 flops at 4 channels and 1,576 at 8. The scan
-shift simulation passes on both ECO netlists (``make scan-shift`` with
-``SCAN_NETLIST`` set to the ``finish`` netlist). Repair's own legalizer
-shifted 114 and 33 fillers, which were taken out as well; fillers are not
-logic cells and the rows are refilled.
+shift simulation passes on both ECO netlists (``make counters-scan``).
 
 Sign-off of ``bonham_mpd``'s ECO, ``signoff run
 signoff/bonham_mpd_counters.toml``, in the working tree, 53 min 50 s beside
@@ -213,17 +222,15 @@ The ECO's layout picture, with its cells highlighted, is
 .. image:: counters_bonham_mpd.png
    :width: 160
 
-Open: setup at 8 channels
--------------------------
+Setup at 8 channels
+-------------------
 
-The derivative's ECO misses setup at the slow corner on the carry of the
-counters' upper halves, worst ``u_event_merge.g_drop[4].count[31]`` at
--1.693 ns in the last build. The cause is the patched netlist itself:
-synthesis builds the 32-bit count as one chain, 26 gates deep at
-``count[31]`` at 8 channels and 24 at 4 (the released lower half is 15
-deep), and at 8 channels the drop counters' cells are placed up to 270 um
-from their loads because the merge region has little free filler. These
-attempts were made:
+The first builds of the derivative's ECO missed setup at the slow corner on
+the carry of the counters' upper halves, worst
+``u_event_merge.g_drop[4].count[31]`` at -1.693 ns. Synthesis builds the
+32-bit count as one chain, 26 gates deep at ``count[31]`` at 8 channels and
+24 at 4 (the released lower half is 15 deep). These attempts were made
+first:
 
 ===========================================  ===========================
 Attempt                                      Worst setup, 8 channels
@@ -238,22 +245,128 @@ RTL carry as a four-level prefix             synthesis rebuilt the chain
                                              (26 gates), not laid out
 ===========================================  ===========================
 
-No other register may be added, so the carry cannot be pipelined. The next
-attempts are a carry structure that synthesis keeps (synthesis rebuilt the
-explicit prefix above into a chain), and placing the upper halves' cells
-with more room near the merge region's read logic, where the cells moved
-farthest.
+The worst path showed the cause. Its 32 cells after the launching flop
+spanned 1,860 um of Manhattan distance inside a box of 150 by 270 um, with hops of 100 to
+150 um between neighbouring carry gates at its end, and slews of 0.3 to
+0.5 ns. The repair step had timed the new cells where repair's own
+legalizer left them, which was not a legal place: the rows hold fillers,
+so the legalizer reported itself short of room and left the changed cells
+where they were. The gap placement that followed then moved each cell to
+the nearest filler run on its own. Repair read -0.06 ns against its
+2.2 ns margin (about +2.1 ns), and the routed design gave -2.17 ns before
+the final repair.
+
+Two changes in commit b759601 fix this, at 8 channels only:
+
+- Refinement. After the gap placement, each new cell moves to the filler
+  run nearest the median of its nets' other pins, and keeps the move only
+  if the wire length of its nets falls (scan pins and nets of over 64 pins
+  left out). Four passes shorten the new nets by 77 mm after placement.
+- Repair rounds. Repair runs three times, each time from the legal and
+  refined places of the round before. The worst slack on placement
+  estimates between rounds was -1.91 ns and then -0.95 ns.
+
+======================================  ===============  ================
+Figure, ``bonham_mpd8``                 before (bcda6ee  after (b759601)
+                                        scripts)
+======================================  ===============  ================
+setup before the routed repair (ns)     -2.172           -0.795
+setup after the routed repair (ns)      -1.693           +0.006
+hold, fast (ns)                         +0.055           +0.057
+logic cells added                       2,365            2,207
+======================================  ===============  ================
+
+The route step's incremental global routing reported an overflow of 737 on
+663 edges around the cluster of new cells, and detailed routing then ended
+with 0 violations. ``bonham_mpd`` keeps one round and no refinement,
+because its signed-off layout closed without them, and the same scripts
+rebuild its DEF, netlist and GDS to the same bytes (checked by SHA-256).
+A second build of the derivative's ECO, in another folder, gave the same
+DEF.
+
+Sign-off of ``bonham_mpd8``'s ECO
+----------------------------------
+
+Two runs of ``signoff run signoff/bonham_mpd8_counters.toml`` were made on
+the layout of b759601, in the working tree, and neither finished:
+
+- The first failed ``crossings``: the configuration named the bridge
+  registers without the ``u_core`` level of the derivative's top. Commit
+  83eaaf9 corrects the names; it was stopped after that check.
+- The second (``--record``) passed lock, design, size, bench, structure,
+  antenna, grid, equiv, mutants, macros, placement, crossings (8 of 8),
+  frozen (7 of 7), gatesim, parasitics, electrical, power, ir, exceptions,
+  constrained and sdc, and failed ``clocks``: the clock slew at the typical
+  corner is 154.23 ps (limit 150) at
+  ``g_lane[0].u_corr_lane.counter[3].count[24]``, 6 of 23,975 pins over.
+  The machine then ran out of memory, with the run at 19 GB beside a views
+  build and a trial ECO, and killed it after 29.6 minutes, before
+  ``slack``, ``drc``, ``lvs``, ``rtl``, ``faults`` and ``record``.
+
+The frozen check of that layout gave cells_added 2,207 (goal 3,620),
+cells_removed 2, cells_moved 0, cells_resized 0 and nets_rerouted 3,540
+(goal 5,600), with no listed exception left unused.
+
+The slew comes from the refinement, which moves the new flops towards their
+data, away from the leaf drivers that ``connect`` gave them by their first
+places: one leaf of four flops spans 150 by 465 um. The fix being brought
+up shares each branch's flops among its leaves again by place after repair,
+moves each leaf to its flops and each branch to the released load of its
+trunk nearest to its leaves, adds a buffer where the leaves lie over 200 um
+from the trunk, and sizes the new clock cells up to a slew limit. A first
+form of it, tried on the working tree, left 0.243 ns at the slow corner at
+the loads of two branch cells far from their leaves, so it has not landed.
+
+Revision 2 views and release checks
+-----------------------------------
+
+``make counters-views`` builds each macro's revision 2 views from the ECO's
+database under ``build/counters/views/`` (``build/bonham_mpd8/counters/views/``)
+with the released views rules, and checks the abstract with
+``flow/check_lef.py --same-pins``, which holds the outline and every pin's
+direction, use and shapes to revision 1's committed LEF. The check was seen
+to fail on a copy of ``views/bonham_mpd.lef`` with one edge of
+``ahb_hrdata[3]`` moved by 0.04 um. It is a fault entry of both ECO
+configurations, as is ``flow/check_fillers.py`` (seen to fail on a DEF with
+one filler taken out); no sign-off run has reached the faults check since
+they were added. ``bonham_mpd``'s revision 2 LEF, models and constraints
+are committed in ``views/revision2/``, with the sums of its GDS, netlist and
+SPEFs. All figures below are on ``bonham_mpd``'s ECO layout, which the
+scripts of b759601 rebuild to the same bytes.
+
+=====================================  ===========================  ==========================
+Check, ``bonham_mpd``                  release 2.0.2                revision 2 ECO
+=====================================  ===========================  ==========================
+LEF pins against revision 1            -                            PASS, 422 pins equal
+models, layout tool's SPEF             -                            PASS, worst 30 ps
+models, sign-off's SPEF                -                            PASS, worst 79 ps (shift,
+                                                                    slow, ``scan_in[0]``)
+``make counters-fill-float``           PASS, 82 ps                  PASS, worst 90 ps (shift,
+                                                                    slow, ``scan_in[14]``)
+core clock, slow: latest; skew         2.057 ns; 0.204 ns           2.253 ns; 0.376 ns
+core clock, fast: latest; skew         0.878 ns; 0.083 ns           0.953 ns; 0.152 ns
+core clock skew, slow, fill floating   0.190 ns                     0.377 ns
+static IR drop (sign-off)              0.12%, 1.49 mV               0.127%, 1.52 mV
+density deck                           every rule but TM2.c         every rule but TM2.c, 870 s
+density estimate, Metal2               -                            35.90% (Activ 35.46%)
+=====================================  ===========================  ==========================
+
+The core clock's skew grows because the latest sinks are now new counter
+flops, one branch and leaf deeper in their gated trees than the released
+flops' copies at 4 channels; it stays inside the specification's 0.6 ns.
+At 8 channels the views were built and the models held to sign-off's
+extraction within 50 ps on the layout of b759601, but that layout is being
+rebuilt for the clock slew above, so nothing of it is committed.
 
 Unchecked
 ---------
 
-- Revision 2's hand-off views (LEF, Liberty, SPEF, SDC) are not built, so
-  the models, the LEF pin check and ``make fill-float`` have not run on the
-  new GDS files. ``make density-check``, ``make density-estimate`` and
-  ``make extra-rules`` have not run on them either.
-- The 8-channel ECO has had no sign-off run; its flow setup slack is
-  negative, so its configuration would fail ``slack``.
+- ``bonham_mpd8``: the clock slew fix, its sign-off, its views, ``make
+  counters-fill-float``, the density checks and the picture's final form.
+- ``make counters-extra-rules`` has not run on either new GDS file; it is to
+  run alone, at the start of a session.
 - No ECO configuration has run under ``--release`` from a clean clone, and
   release 2.1 is not made.
 - A clean rebuild of the ECO databases has not been compared with the
-  working tree's: the figures above come from the working tree.
+  working tree's; the same scripts rebuilt both in the working tree to the
+  same DEF (``bonham_mpd`` also to the same GDS).
