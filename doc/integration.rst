@@ -196,7 +196,10 @@ edge. While a reset is asserted, its clock must run for at least 4 cycles of
 the slower clock (80 ns, 4 ``hclk`` cycles). Each reset acts on its own
 domain alone.
 
-While ``core_rst_n`` is low, the ports behave as follows.
+The ports follow ``core_rst_n`` through its synchronizer: they can take a
+beat at up to three ``core_clk`` edges after it falls, which the reset
+discards, and stay low for up to four edges after it rises. In between, they
+behave as follows.
 
 ==============  ==================================================
 Interface       Ports during a core reset
@@ -204,18 +207,15 @@ Interface       Ports during a core reset
 Ingress         ``ingress_tready`` low
 Chain           ``chain_in_tready`` low, ``chain_out_tvalid`` low
 Timestamp       ``ts_out`` keeps following ``ts_in``
-AHB             every access ends with ERROR
+AHB             ERROR response, except as noted below
 ==============  ==================================================
 
 A core reset clears every core register, configuration and ``INSTANCE``
 included, so software must load the coefficients and settings again. After
 the reset the first packet on ``chain_out`` is an abort packet. The
 rotation, frame assembly and sample numbering restart with the first
-accepted beat. An AHB access that overlaps the core reset ends with ERROR,
-and whether a write took effect is not defined, so software repeats it. An
-access in the first cycle after the reset ends completes normally once the
-fabric side has seen the end of the reset, about three ``hclk`` cycles.
-Before that it ends with ERROR.
+accepted beat. An AHB access near the start or the end of the reset ends as
+the interface specification gives under "Where requests meet".
 
 While an instance's core is in reset its ``chain_in_tready`` is low, so the
 instances west of it hold their packets, and records that overflow their
@@ -226,11 +226,12 @@ abort packet after 256 clocks without a beat.
 ``hresetn`` resets the AHB slave and the fabric side of the bridge. The
 core keeps its configuration and counters and goes on detecting, and the
 chain and timestamp are not affected. An access in flight completes on the
-core side, so a write takes effect, but the fabric side never completes it.
-For about two ``hclk`` cycles after ``hresetn`` rises, and in the cycle in
-which the synchronized reset ends, an address phase gets a two-cycle ERROR
-response and has no effect. An access in the first cycle after that
-completes normally.
+core side but never on the fabric side, and the interface specification
+gives under "Where requests meet" which writes take effect. For about two
+``hclk`` cycles after ``hresetn`` rises, and in the cycle in which the
+synchronized reset ends, an address phase gets a two-cycle ERROR response
+and has no effect. An access in the first cycle after that completes
+normally.
 
 Counters
 --------

@@ -216,7 +216,7 @@ for 256 clocks.
 Capacity
 ~~~~~~~~
 
-A snapshot packet holds the chain for about 258 clocks. With every instance
+A snapshot packet holds a free east link for 262 clocks. With every instance
 of a row loaded, the arbiters give each of the six instances one packet in
 six on the east link.
 
@@ -334,20 +334,25 @@ Where requests meet
    * - Requests
      - Outcome
    * - AHB access while the core is in reset, or overlapping a core reset
-     - ERROR response. A write that overlaps a reset may or may not have
-       taken effect; software repeats it.
+     - ERROR response. An access whose data phase ends within five ``hclk``
+       cycles after ``core_rst_n`` falls may still end OKAY: a read returns
+       the value from before the reset, and a write took effect before the
+       reset cleared it. Otherwise a write that overlaps a reset may or may not
+       have taken effect, so software repeats it.
    * - AHB access in the first cycle after the core reset ends
-     - Completes normally once the fabric side has seen the reset end
-       through its synchronizer (about three ``hclk`` cycles); before that it
-       ends with ERROR.
+     - An address phase at the first or second ``hclk`` edge after
+       ``core_rst_n`` rises may end with ERROR; from the third edge on, an
+       access completes normally.
    * - AHB address phase while the fabric side is still in reset (up to the
        cycle in which its synchronized reset ends)
      - Two-cycle ERROR response from the front end, no effect.
    * - AHB access in the first cycle after that
      - Completes normally.
    * - Fabric reset during an access in flight
-     - The core side completes the access (a write takes effect) and returns
-       its handshake to idle; the fabric side never completes it.
+     - The core side completes the access and returns its handshake to
+       idle, and the fabric side never completes it. A write whose address
+       phase was accepted two or more ``hclk`` cycles before ``hresetn``
+       falls takes effect; one accepted later may or may not.
    * - Configuration write to a channel that is firing in the same visit
      - The visit uses the old or the new value; the order is free. Values
        latched at firing (snapshot enable, post-trigger, holdoff) belong to
@@ -355,13 +360,18 @@ Where requests meet
    * - Configuration write while a channel is frozen
      - Affects only later events. The frozen channel still sends its
        snapshot and is released.
+   * - ``INSTANCE`` write in the cycle in which a frame's first beat is
+       accepted
+     - The frame timestamp uses the old or the new value.
    * - ``COEFF`` write during traffic
-     - Frames in the filter at the time of the write may mix old and new
-       coefficients.
+     - A ``COEFF`` write takes effect between two beats: only the frame that
+       it splits may mix old and new coefficients.
    * - Queue write and queue read in one cycle
      - The write goes first; the read follows one clock later.
-   * - Records from both lanes in one cycle
-     - Lane 0's record is queued first.
+   * - Records from both lanes (8 channels)
+     - The lanes run in step: when channels c and c + 4 fire in the same
+       frame and neither lane holds an earlier record, channel c's record is
+       queued first.
    * - West packet and local packet ready together
      - Decided at a packet boundary by the weighted arbiter; packets never
        interleave.

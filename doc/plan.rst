@@ -279,9 +279,9 @@ up to and including the sample at ``stop`` and then freezes: it takes no
 writes and no lag reads, the channel's lane skips it, and the channel's
 samples are discarded. A frozen SRAM belongs to the snapshot reader, which
 reads the 256 words from ``stop + 1`` to ``stop`` (modulo 256), oldest first,
-one word a clock. The freeze ends when ``event_merge`` releases the channel,
-after the snapshot has been sent or the record has been dropped. A release
-that comes before the freeze (a dropped record) cancels the pending stop.
+one word a clock. The freeze ends when ``event_merge`` releases the channel
+(see Events). A release that comes before the freeze (a dropped record)
+cancels the pending stop.
 
 Correlator lanes
 ----------------
@@ -469,11 +469,16 @@ the mark lies before the snapshot. Records without a snapshot carry
 After firing, each lane computes the CFO and the metric from the captured
 ``Cr`` and ``Pr`` with one iterative unit, serving its channels in turn, and
 hands the record to ``event_merge``. Until then the channel is not armed.
+A record is queued or dropped within 320 clocks of the last beat of the
+frame that fires it; the exact time is free.
 
-When ``event_merge`` releases a channel (its snapshot has been sent, or its
-snapshot record was dropped because the queue was full), the channel gets a
-pending clear, which the first visit after the release applies. Detection then starts again at
-the 65th new sample, which is the re-arm after 64 new samples.
+``event_merge`` releases a channel when its snapshot record is dropped
+because the queue is full, or else after its snapshot. The release follows
+the read of the snapshot's last word, while up to four beats of the packet
+may still be in the macro's chain registers. The channel then gets a
+pending clear, which the first visit after the release applies. Detection
+starts again at the 65th new sample, which is the re-arm after 64 new
+samples.
 
 CFO
 ~~~
@@ -516,7 +521,9 @@ Two 256x32 SRAMs at one address form a 256x64 queue of 128 records. A record
 is written as two consecutive words. If fewer than two words are free, the
 record is dropped and counted in ``DROP_COUNT[c]``; a dropped snapshot record
 releases its channel. A write and a read of the queue never share a cycle:
-the write goes first and the read waits one clock.
+the write goes first and the read waits one clock. With the east link held,
+the 128 queued records and up to two more in the chain registers leave when
+it is released.
 
 Packets
 ~~~~~~~
@@ -524,7 +531,7 @@ Packets
 A local packet is ready when the queue is not empty and the record at its head
 has no snapshot, or has one and its channel is frozen. A snapshot is read at
 one sample a clock from a single-port SRAM, so a snapshot packet of 130 beats
-holds the chain for about 258 clocks. The snapshots of all four channels of
+holds a free east link for 262 clocks. The snapshots of all four channels of
 one instance take about 1,050 clocks (7 us) to leave, and a channel is blind
 from its freeze to its release.
 
@@ -549,8 +556,8 @@ The macro sends one abort packet:
 
 - after every core reset, before any other packet;
 - when a granted west packet shows no beat for 256 consecutive clocks while
-  ``chain_in_tready`` is high. The abort closes that packet and the grant
-  ends.
+  ``chain_in_tready`` is high (a clock with ``chain_in_tready`` low restarts
+  the count). The abort closes that packet and the grant ends.
 
 A receiver must discard a packet whose first beat has no record marker
 (0xA5) or whose length is neither 2 nor 130 beats, and an abort packet.
@@ -562,11 +569,12 @@ A beat that the macro does not insert passes from ``chain_in`` to
 ``chain_out`` through three registers: a slice at the west edge, the arbiter
 register and a slice at the east edge. A beat accepted in cycle ``t`` is
 presented on ``chain_out`` in cycle ``t + 3``. Every slice registers
-``tready``. The timestamp passes through exactly one register from ``ts_in``
-to ``ts_out``. That register and the east slice sit at the east pins, so the
-crossing of the macro falls on the input side. The timestamp register has no
-reset, so one instance's reset does not disturb the timestamps seen
-downstream.
+``tready``. With ``chain_out_tready`` high, ``chain_in_tready`` stays high,
+so beats that the macro does not insert pass at one a clock. The timestamp
+passes through exactly one register from ``ts_in`` to ``ts_out``. That
+register and the east slice sit at the east pins, so the crossing of the
+macro falls on the input side. The timestamp register has no reset, so one
+instance's reset does not disturb the timestamps seen downstream.
 
 Control
 -------
@@ -612,13 +620,13 @@ Core reset alone
 
 ``core_rst_n`` resets every core register, configuration included, so
 software must load the coefficients and settings again. The SRAM contents are
-kept but never read before being written again. While the core is in reset,
-``ingress_tready`` and ``chain_in_tready`` are low, ``chain_out_tvalid`` is
-low, and every AHB access ends with ERROR. An AHB access that overlaps a core
-reset ends with ERROR, and whether a write took effect is not defined, so
-software repeats it. The rotation phase, frame assembly and sample numbering
-restart with the first beat after the reset. The first packet after a core
-reset is an abort packet. ``ts_out`` keeps following ``ts_in``.
+kept but never read before being written again. The ports follow the reset
+as the integration notes (BONHAM-MPD integration notes) give under Resets,
+and AHB accesses during and after it end as the interface specification
+gives under "Where requests meet". The rotation phase, frame assembly and
+sample numbering restart with the first beat after the reset. The first
+packet after a core reset is an abort packet. ``ts_out`` keeps following
+``ts_in``.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -626,12 +634,13 @@ Fabric reset alone
 ``hresetn`` resets the AHB slave and the fabric side of the bridge. The core
 keeps its configuration and counters and goes on detecting. A bridge access
 in flight completes on the core side, and the core side returns its
-handshake to idle when it sees the fabric reset through its synchronizer. For
-about two ``hclk`` cycles after ``hresetn`` rises the slave's logic is still in
-reset. An address phase in those cycles, or in the cycle in which the
-synchronized reset ends, is answered with a two-cycle ERROR response by a
-small front end and has no effect; an access in the first cycle after that
-completes normally.
+handshake to idle when it sees the fabric reset through its synchronizer.
+The interface specification gives under "Where requests meet" which writes
+in flight take effect. For about two ``hclk`` cycles after ``hresetn`` rises
+the slave's logic is still in reset. An address phase in those cycles, or in
+the cycle in which the synchronized reset ends, is answered with a two-cycle
+ERROR response by a small front end and has no effect; an access in the
+first cycle after that completes normally.
 
 Floorplan
 ---------
@@ -847,8 +856,9 @@ the fabric side of the bridge. ``N`` is ``CHANNELS``.
    * - ``release[N-1:0]``
      - ``event_merge``
      - ``history``, ``corr_lane``
-     - one-cycle pulse: the snapshot has been sent or the snapshot record was
-       dropped; the history unfreezes and the lane clears the channel
+     - one-cycle pulse after the snapshot's last word has been read or the
+       snapshot record was dropped; the history unfreezes and the lane clears
+       the channel
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:2]``, ``cfg_wdata[31:0]``
      - ``cfg_bus``
      - every unit with registers
