@@ -21,6 +21,10 @@ SETTINGS_FILES += flow/bonham_mpd8.mk
 # four-channel layout keeps the shares by named cells.
 export REGION_AREA_BASIS = cones
 
+# Core outline frozen with the derivative's floorplan, where the netlist filled it to 61.96%
+export CORE_WIDTH = 1325.28
+export CORE_HEIGHT = 3976.56
+
 # Macros
 # Widen the gap between each SRAM and the core's side. The write data of the north rows and the read data of the south
 # rows run past the SRAMs there, to and from the outer ends of their pin edges. A gap of 9.6 um left those routes on 92

@@ -17,6 +17,9 @@ export CORNERS = slow fast
 export CORE_UTILIZATION = 62
 export CORE_UTILIZATION_TOLERANCE = 1
 export CORE_ASPECT_RATIO = 3
+# Core outline frozen at RTL freeze, where the netlist filled it to 61.94%
+export CORE_WIDTH = 1052.64
+export CORE_HEIGHT = 3156.30
 export CORE_MARGIN_X = 4.8
 export CORE_MARGIN_Y = 7.56
 export TRACK_PITCH_X = 0.48

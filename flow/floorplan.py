@@ -216,6 +216,14 @@ def main():
     core_width = snap_up(max(math.sqrt(core_area / float(settings["CORE_ASPECT_RATIO"])), least_width), site_width)
     core_height = snap_up(core_area / core_width, row_height)
 
+    # Keep the outline frozen at RTL freeze, where the settings give it
+    if "CORE_WIDTH" in settings and "CORE_HEIGHT" in settings:
+        core_width = snap(float(settings["CORE_WIDTH"]), site_width)
+        core_height = snap(float(settings["CORE_HEIGHT"]), row_height)
+        if core_width < least_width:
+            sys.exit(f"floorplan: the frozen core width {core_width} um is below the SRAM rows' {least_width} um")
+        print(f"floorplan: frozen core {core_width} by {core_height} um, {100 * (cell_area + sram_area) / (core_width * core_height):.2f}% utilized")
+
     # Share the rows between regions by the area of cells with hierarchical names, or of all cells by their cones
     measured = sum(area for region, area in region_area.items() if region in planned)
     if measured > 0.5 * basis_area:
