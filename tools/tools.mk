@@ -16,6 +16,7 @@ DESIGN_JSON ?= design.json
 ifneq ($(LEVEL),bonham_mpd)
 include flow/$(LEVEL).mk
 endif
+include flow/revision2.mk
 
 # Tools
 THREADS ?= 8
