@@ -6,12 +6,10 @@ SIGNOFF ?= signoff
 
 include flow/fill.mk
 include tools/tools.mk
-CONFIG := signoff/$(DESIGN_NAME).toml
+CONFIG ?= signoff/$(DESIGN_NAME).toml
 include tools/sim.mk
 include tools/views.mk
-include flow/counters.mk
 include tools/counter_sim.mk
-include flow/counters_views.mk
 
 .PHONY: all cases check-cases bench early check-supply check-route equiv-routed scan-routed clock-routed ci signoff level-ci level-signoff
 
@@ -154,36 +152,35 @@ LEVELS := bonham_mpd bonham_mpd8
 
 # Everything that continuous integration runs
 ci: check-cases check-abutment
-	@for level in $(LEVELS); do echo "ci: level $$level"; $(MAKE) level-ci LEVEL=$$level || exit 1; done
+	@for level in $(LEVELS); do \
+	    echo "ci: level $$level"; $(MAKE) level-ci LEVEL=$$level || exit 1; \
+	    echo "ci: level $$level, revision 2"; $(MAKE) revision2-ci LEVEL=$$level REVISION=2 || exit 1; \
+	done
 
-level-ci: bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef counters-bench
+level-ci: bench xsim placed early check-supply check-route equiv-routed scan-routed views check-lef
 
-# Revision 2's testbench on the patched sources, through the ECO's configuration, the patched model's self-check,
-# and the counter preset runs on the patched RTL and on its synthesized netlist
-.PHONY: counters-bench
-counters-bench: counters-src $(COUNTERS_NETLIST)
-	$(SIGNOFF) run signoff/$(DESIGN_NAME)_counters.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/counters_bench
-	cd $(COUNTERS_SRC) && $(PYTHON) model/check_model.py --channels $(or $(CHANNELS),8)
+# Revision 2's testbench on the patched sources, the patched model's self-check, and the counter preset runs on the
+# patched RTL and on its synthesized netlist
+.PHONY: revision2-ci
+revision2-ci: revision2-src $(NETLIST)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+	cd $(REVISION_SRC) && $(PYTHON) model/check_model.py --channels $(or $(CHANNELS),8)
 	$(MAKE) counter-presets
-	$(MAKE) counter-presets COUNTER_NETLIST=$(COUNTERS_NETLIST)
+	$(MAKE) counter-presets COUNTER_NETLIST=$(NETLIST)
 
-# Whole sign-off and the project's own checks; SIGNOFF_FLAGS=--release applies the release bars
+# Whole sign-off and the project's own checks of both revisions; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 signoff: check-abutment
-	@for level in $(LEVELS); do echo "signoff: level $$level"; $(MAKE) level-signoff LEVEL=$$level || exit 1; done
+	@for level in $(LEVELS); do for revision in 1 2; do \
+	    echo "signoff: level $$level, revision $$revision"; $(MAKE) level-signoff LEVEL=$$level REVISION=$$revision || exit 1; \
+	done; done
 
-level-signoff: gds views check-sums check-views-signoff check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
-	$(MAKE) counters-signoff
+level-signoff: gds views check-sums check-views-signoff check-lef $(ROUTED_PICTURE) check-floorplan check-supply check-route clock-routed equiv-routed scan-routed xsim $(LEVEL_SIGNOFF_RUNS)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-# Revision 2: the ECO on the released routed database, its own checks and its sign-off configuration
-.PHONY: counters-signoff
-counters-signoff: counters-gds counters-scan counters-picture
-	$(MAKE) counter-presets COUNTER_NETLIST=$(COUNTERS_DIR)/finish/$(DESIGN_NAME).v
-	$(MAKE) counter-climb COUNTER_NETLIST=$(COUNTERS_DIR)/finish/$(DESIGN_NAME).v
-	$(SIGNOFF) run signoff/$(DESIGN_NAME)_counters.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)_counters
-
-# Shift through every chain of the ECO netlist
-.PHONY: counters-scan
-counters-scan: $(COUNTERS_DB)
-	$(MAKE) scan-shift SCAN_NETLIST=$(COUNTERS_DIR)/finish/$(DESIGN_NAME).v SCAN_DIR=$(COUNTERS_DIR)/scan
+# Revision 2's counter preset runs and one climb past 65,535 events, on the routed netlist
+.PHONY: revision2-runs
+revision2-runs: $(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).v
+	$(MAKE) counter-presets COUNTER_NETLIST=$(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).v
+	$(MAKE) counter-climb COUNTER_NETLIST=$(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).v
