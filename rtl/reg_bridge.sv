@@ -165,11 +165,13 @@ module reg_bridge (
 
   // Run the core handshake
   // A fabric reset clears the request word at an arbitrary core phase, so
-  // the word captured here may be torn. A write is held for three cycles
-  // and issued only if the request was still high one cycle after the
-  // capture, which proves the word was stable when it was taken. A read
-  // goes at once: the reset can only clear req_write, never set it, and a
-  // torn read changes nothing and is never acknowledged.
+  // the word may change in the edge that takes it. It is taken once into the
+  // access registers, and every decision after that reads those registers
+  // only, a cycle later, so that all state follows one sample. A torn read
+  // changes nothing and is never acknowledged. A write goes out only if the
+  // request was still high one cycle after the capture, which proves that
+  // the word was stable when it was taken. A request withdrawn before then
+  // issues nothing.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_state <= CORE_DRAIN;
@@ -198,26 +200,16 @@ module reg_bridge (
             ack_tag <= req_tag;
             check_count <= '0;
             withdrawn <= 1'b0;
-            if (req_write) begin
-              core_state <= CORE_CHECK;
-            end else begin
-              access_valid <= 1'b1;
-              core_state <= CORE_BUSY;
-            end
+            core_state <= CORE_CHECK;
           end
         end
         CORE_CHECK: begin
           check_count <= check_count + 2'd1;
           if (!req_live) begin
-            withdrawn <= 1'b1;
-          end
-          if (check_count == 2'd2) begin
-            if (withdrawn || !req_live) begin
-              core_state <= CORE_DRAIN;
-            end else begin
-              access_valid <= 1'b1;
-              core_state <= CORE_BUSY;
-            end
+            core_state <= CORE_DRAIN;
+          end else if (!access_write || (check_count == 2'd2)) begin
+            access_valid <= 1'b1;
+            core_state <= CORE_BUSY;
           end
         end
         CORE_BUSY: begin

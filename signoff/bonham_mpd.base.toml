@@ -62,7 +62,7 @@ reason = "each side of the bridge sees the other domain's synchronized reset thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.req_write", "u_reg_bridge.req_addr", "u_reg_bridge.req_wdata", "u_reg_bridge.req_tag"]
-reason = "the request word is held while req is high and taken on the core side only after the synchronized req is seen"
+reason = "the request word is held while req is high except at a fabric reset, and the core side takes it once into its access registers after the synchronized req is seen, acts only on that copy and issues a write only if the synchronized req stays high for three more cycles, so a word torn by a fabric reset is never written and its read is never acknowledged"
 
 [[crossing]]
 scheme = "qualified"
