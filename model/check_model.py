@@ -3,7 +3,10 @@
 
 import argparse
 import math
+import multiprocessing
 import sys
+from dataclasses import replace
+from fractions import Fraction
 
 import numpy as np
 
@@ -152,32 +155,162 @@ def check_tones(rng, channels):
             f"amplitude, {worst_margin:.1f} dB above any other")
 
 
-def cordic_error(c_real, c_imag):
-    expected = math.atan2(c_imag, c_real) / (2 * math.pi) * 65536
-    return abs((detector.cordic_angle(c_real, c_imag) - expected + 32768) % 65536 - 32768)
+# Angle unit of the CORDIC's z, and the error bound that the specification states
+TURN = 1 << detector.ANGLE_BITS
+CFO_STEP = 1 << (detector.ANGLE_BITS - detector.CFO_BITS)
+CORDIC_BOUND = TURN >> 24
+CORDIC_RANDOM = 1_000_000
+WORKERS = 4
+
+# Largest C component (39 bits signed), and the vectors of the worst errors
+# found by scanning the angle in steps of 2**-28 turn and searching near the worst
+C_LOW = -(1 << 38)
+C_HIGH = (1 << 38) - 1
+WORST_VECTORS = [
+    (304684161, 1029606116), (1029606116, -304684161), (304684160, -1029606115), (1029606115, 304684160),
+    (728040768, 215444029), (215444029, -728040768), (215450022, 728040603), (728041904, 215444365),
+    (1029603961, -304692066), (304692066, 1029603961), (1046619622, 239810069), (514801967, 152346026),
+]
+
+# C and CFO of three records worked through by hand
+RECORD_VECTORS = [((-101, -294), -19835), ((-4351, 73), 32593), ((2651650, -68494), -269)]
 
 
-def random_vectors(rng, low, high, count):
+def true_angle(c_real, c_imag):
+    """Angle of C in 2**-28 of a turn; atan2 of doubles is exact to about 1e-7 of that unit here."""
+    return math.atan2(c_imag, c_real) / (2 * math.pi) * TURN
+
+
+def wrapped(value, period):
+    return (value + period / 2) % period - period / 2
+
+
+def cordic_trial(vectors):
+    """Largest error of z, ranges of x, y and z, and the C whose CFO misses the nearest step."""
+    worst = (0.0, None)
+    x_high = y_high = z_high = 0
+    z_low = 0
+    misses = []
+    near_half = 0
+    for c_real, c_imag in vectors:
+        trace = []
+        z = detector.cordic_rotate(c_real, c_imag, trace)
+        x_high = max(x_high, max(x for x, _, _ in trace))
+        assert min(x for x, _, _ in trace) >= 0
+        y_high = max(y_high, max(abs(y) for _, y, _ in trace))
+        z_low = min(z_low, min(z for _, _, z in trace))
+        z_high = max(z_high, max(z for _, _, z in trace))
+        angle = true_angle(c_real, c_imag)
+        error = abs(wrapped(z - angle, TURN))
+        if error > worst[0]:
+            worst = (error, (c_real, c_imag))
+
+        # Expect the nearest CFO unless the angle lies within the bound of a half step
+        steps = angle / CFO_STEP
+        if abs(steps - math.floor(steps) - 0.5) * CFO_STEP <= CORDIC_BOUND:
+            near_half += 1
+            continue
+        nearest = wrapped(math.floor(steps + 0.5), 1 << detector.CFO_BITS)
+        if detector.cordic_angle(c_real, c_imag) != nearest:
+            misses.append((c_real, c_imag))
+    return worst, (x_high, y_high, z_low, z_high), misses, near_half
+
+
+def random_c(rng, count):
+    """Nonzero C of every scale: both components uniform below 2**k, with k uniform from 0 to 38."""
     vectors = []
-    for _ in range(count):
-        magnitude = rng.uniform(low, high)
-        angle = rng.uniform(-math.pi, math.pi)
-        vectors.append((int(magnitude * math.cos(angle)), int(magnitude * math.sin(angle))))
-    return vectors
+    while len(vectors) < count:
+        scales = rng.integers(0, 39, count)
+        c_real = rng.integers(C_LOW, C_HIGH, count, endpoint=True) >> (38 - scales)
+        c_imag = rng.integers(C_LOW, C_HIGH, count, endpoint=True) >> (38 - scales)
+        vectors += [(a, b) for a, b in zip(c_real.tolist(), c_imag.tolist()) if a or b]
+    return vectors[:count]
+
+
+def edge_c():
+    """Axes, diagonals and the edges of the normalization at every scale, and the worst vectors found."""
+    vectors = []
+    for k in range(39):
+        for m in ((1 << k) - 1, 1 << k, min((1 << k) + 1, C_HIGH)):
+            for a, b in ((m, 0), (0, m), (m, m), (m, 1), (m, -1), (m, m - 1), (m - 1, m)):
+                vectors += [(a, b), (-a, b), (a, -b), (-a, -b)]
+    vectors += [(C_LOW, 0), (C_LOW, C_LOW), (C_LOW, C_HIGH), (C_HIGH, C_LOW), (0, C_LOW), (C_LOW, -1)]
+    for c_real, c_imag in WORST_VECTORS:
+        for shift in range(9):
+            vectors += [(c_real << shift, c_imag << shift), ((c_real << shift) + (1 << shift) - 1, c_imag << shift)]
+    return [(a, b) for a, b in vectors if (a or b) and C_LOW <= min(a, b) and max(a, b) <= C_HIGH]
+
+
+def cordic_bound():
+    """Bound on the error of z, in 2**-28 of a turn.
+
+    Each step but the first truncates x and y by less than 1 each, which turns
+    the vector by at most asin(sqrt(2) / |v|). |v| starts at 2**29 or more and
+    loses less than 2 a step. The residual angle after step i is at most
+    max(r - a_i, a_i) plus that turn, from r after step i - 1 (pi/2 at the
+    start), and the angle table is off by its rounding. The normalization's
+    truncation turns C by as much as a step.
+    """
+    unit = TURN / (2 * math.pi)
+    shortest = 2 ** (detector.CORDIC_SCALE_BITS - 1) - 2 * len(detector.CORDIC_ANGLES)
+    turn = math.asin(math.sqrt(2) / shortest) * unit
+    residual = math.pi / 2 * unit
+    rounding = 0.0
+    for i, table in enumerate(detector.CORDIC_ANGLES):
+        exact = math.atan(2.0 ** -i) * unit
+        rounding += abs(table - exact)
+        residual = max(residual - exact, exact) + (turn if i else 0.0)
+    steps = len(detector.CORDIC_ANGLES) - 1
+    return rounding + residual + steps * turn + turn
 
 
 def check_cordic(rng):
-    """Hold the CORDIC to 2 LSB from |Cr| = 2**15, the least that passes the test with s > 0 and T >= 16."""
-    edges = [(1 << 18, 0), (0, 1 << 18), (-(1 << 18), 0), (0, -(1 << 18)), (-(1 << 18), 1), (-(1 << 18), -1),
-             ((1 << 19) - 1, (1 << 19) - 1), (-(1 << 19), -(1 << 19)), (-(1 << 19), 0)]
-    vectors = edges + random_vectors(rng, 1 << 15, (1 << 19) - 1, 20000)
-    worst = max(cordic_error(*vector) for vector in vectors)
-    assert worst <= 2, f"CORDIC differs from atan2 by {worst:.2f} LSB"
-    small = max(cordic_error(*vector) for vector in random_vectors(rng, 2896, 1 << 12, 2000))
-    return f"CORDIC within {worst:.2f} LSB of atan2 over {len(vectors)} vectors ({small:.1f} LSB near |Cr| = 2**12)"
+    # Check the angle table and the worked vectors
+    for i, table in enumerate(detector.CORDIC_ANGLES):
+        formula = math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * TURN + 0.5)
+        assert table == formula, f"CORDIC angle {i} is {table}, the formula gives {formula}"
+    for vector, expected in RECORD_VECTORS:
+        value = detector.cordic_angle(*vector)
+        assert value == expected, f"C = {vector} gives CFO {value}, expected {expected}"
+    assert detector.cordic_angle(0, 0) == 0
+
+    # Measure over random C of every scale and the edge cases
+    vectors = random_c(rng, CORDIC_RANDOM) + edge_c()
+    batches = [vectors[i::WORKERS * 8] for i in range(WORKERS * 8)]
+    with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
+        results = pool.map(cordic_trial, batches)
+    worst, worst_vector = max((result[0] for result in results), key=lambda item: item[0])
+    x_high = max(result[1][0] for result in results)
+    y_high = max(result[1][1] for result in results)
+    z_low = min(result[1][2] for result in results)
+    z_high = max(result[1][3] for result in results)
+    misses = [vector for result in results for vector in result[2]]
+    near_half = sum(result[3] for result in results)
+
+    # Hold z to the stated bound, which the analysis also gives
+    bound = cordic_bound()
+    assert bound < CORDIC_BOUND, f"the analysis bounds the error at {bound:.2f}, above {CORDIC_BOUND}"
+    assert worst <= CORDIC_BOUND, f"z is {worst:.2f} x 2**-28 turn off for C = {worst_vector}"
+    assert not misses, f"{len(misses)} CFOs miss the nearest step, C = {misses[:3]}"
+
+    # Hold x, y and z to the ranges that the analysis gives: x never falls, and
+    # |y| never grows past the larger of |y| and x >> i, which is 2**30 at most
+    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(len(detector.CORDIC_ANGLES)))
+    x_bound = math.ceil(gain * (math.sqrt(2) * 2 ** detector.CORDIC_SCALE_BITS + 2 * len(detector.CORDIC_ANGLES)))
+    y_bound = 1 << detector.CORDIC_SCALE_BITS
+    z_span = sum(detector.CORDIC_ANGLES)
+    assert x_high <= x_bound, f"x reaches {x_high}, bound {x_bound}"
+    assert y_high <= y_bound, f"|y| reaches {y_high}, bound {y_bound}"
+    assert -z_span <= z_low and z_high <= TURN // 2 + z_span, f"z spans {z_low} to {z_high}"
+    widths = [x_bound.bit_length() + 1, y_bound.bit_length() + 1, max(z_span, TURN // 2 + z_span).bit_length() + 1]
+    return (f"z within {worst:.2f} x 2**-28 turn of atan2 over {len(vectors)} C (bound {CORDIC_BOUND}, "
+            f"analysis {bound:.2f}), worst at C = {worst_vector}; CFO the nearest step except {near_half} "
+            f"C near a half step; x in [0, {x_high}], |y| <= {y_high}, z in [{z_low}, {z_high}], so x, y and z "
+            f"need {widths[0]}, {widths[1]} and {widths[2]} bits signed; the three worked vectors match")
 
 
 def check_metric_and_normalize(rng):
+    powers = [256, 257, (1 << 18) - 1, 1 << 18, (1 << 37) - 1]
     for _ in range(20000):
         power = int(rng.integers(1, 1 << 37))
         c_real = int(rng.integers(-power, power + 1))
@@ -187,9 +320,6 @@ def check_metric_and_normalize(rng):
         assert p_rounded < 1 << 19
         assert abs(c_real_rounded - c_real / 2 ** shift) <= 0.5 or abs(c_real_rounded) == (1 << 19) - 1 \
             or c_real_rounded == -(1 << 19)
-        value = detector.metric(c_real_rounded, c_imag_rounded, p_rounded)
-        expected = 256 * (c_real_rounded ** 2 + c_imag_rounded ** 2) / p_rounded ** 2
-        assert value == min(65535, math.floor(expected)), f"metric {value} against {expected}"
 
         # Check that saturating Cr never changes the test
         threshold = int(rng.integers(0, 256))
@@ -197,7 +327,59 @@ def check_metric_and_normalize(rng):
         wide = 256 * (unsaturated[0] ** 2 + unsaturated[1] ** 2) >= threshold * p_rounded ** 2
         narrow = 256 * (c_real_rounded ** 2 + c_imag_rounded ** 2) >= threshold * p_rounded ** 2
         assert wide == narrow, "saturating Cr changed the plateau test"
-    return "normalization, metric and the saturation claim hold over 20000 random operands"
+
+    # Check the metric of the full C and P against exact fractions, C of every scale
+    operands = []
+    for _ in range(20000):
+        power = int(rng.integers(256, 1 << 37))
+        scale = int(rng.integers(0, 39))
+        operands.append((int(rng.integers(C_LOW, C_HIGH, endpoint=True)) >> (38 - scale),
+                         int(rng.integers(C_LOW, C_HIGH, endpoint=True)) >> (38 - scale), power))
+    for power in powers:
+        operands += [(16 * power, 0, power), (16 * power - 1, 0, power), (0, -16 * power, power),
+                     (power, power, power), (C_LOW, C_LOW, power), (1, 0, power)]
+    saturated = 0
+    for c_real, c_imag, power in operands:
+        exact = Fraction(256 * (c_real ** 2 + c_imag ** 2), power ** 2)
+        expected = min(65535, math.floor(exact))
+        saturated += expected == 65535
+        value = detector.metric(c_real, c_imag, power)
+        assert value == expected, f"metric of C = ({c_real}, {c_imag}), P = {power} is {value}, expected {expected}"
+    assert detector.metric(2651650, -68494, 134970) == 65535
+    return (f"normalization and the saturation claim for the plateau test hold over 20000 random operands; "
+            f"the metric of the full C and P is exact over {len(operands)} operands, {saturated} saturated")
+
+
+def check_mark_index():
+    """Raise the plateau length in a long plateau, so that the mark lies far before the firing sample."""
+    period = [(round(1000 * value.real), round(1000 * value.imag)) for value in stf.stf_period_20msps()]
+    results = []
+    for hold, post_trigger, snapshot in ((500, 64, False), (500, 64, True), (33100, 64, False), (33100, 255, True)):
+        settings = detector.ChannelSettings(enable=True, snapshot_enable=False, threshold=0x80, plateau_length=2,
+                                            power_min=16, post_trigger=post_trigger, holdoff=0)
+        model = detector.ChannelModel(0, settings)
+        events = []
+        for n in range(hold + 300):
+            if n == hold:
+                model.settings = replace(settings, plateau_length=255, snapshot_enable=snapshot)
+            event = model.take(period[n % 16], n, n)
+            if event:
+                events.append(event)
+        assert len(events) == 2, f"{len(events)} events, expected 2"
+
+        # Expect 255 - a - d, d counted from the mark and saturating
+        last = events[-1]
+        distance = min(last.frame - last.mark_timestamp, detector.DISTANCE_LIMIT)
+        expected = 255 - last.keep_after - distance if snapshot else 255 - distance
+        assert last.distance == distance and last.mark_index == expected, \
+            f"mark {last.frame - last.mark_timestamp} samples back gives d {last.distance}, index " \
+            f"{last.mark_index}, expected {distance} and {expected}"
+        beat1 = record_beats(last, 0)[1]
+        assert beat1 & 0xFFFF == expected & 0xFFFF
+        results.append(f"d = {last.distance}{' with a = ' + str(last.keep_after) if snapshot else ''} "
+                       f"gives {last.mark_index} (0x{beat1 & 0xFFFF:04X})")
+    assert events[-1].mark_index == -detector.DISTANCE_LIMIT, "the lowest index is not -32767"
+    return "; ".join(results)
 
 
 def detector_events(signal, channels, plateau_length=32):
@@ -261,6 +443,7 @@ CHECKS = [
     ("channel centres", check_channel_centres),
     ("tones", check_tones),
     ("cordic", lambda rng, channels: check_cordic(rng)),
+    ("index", lambda rng, channels: check_mark_index()),
     ("metric", lambda rng, channels: check_metric_and_normalize(rng)),
     ("detector", check_detector),
     ("records", lambda rng, channels: check_records()),

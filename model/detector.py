@@ -8,28 +8,59 @@ from stf import SIGN_TABLE
 HISTORY_WORDS = 256
 FILL_LIMIT = 256
 SINCE_LIMIT = 511
+DISTANCE_LIMIT = 32767
 DETECT_FROM = 65
 
-CORDIC_ANGLES = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+# CORDIC operand scale, angle unit (2**-28 of a turn) and the 24 step angles
+CORDIC_SCALE_BITS = 30
+ANGLE_BITS = 28
+CFO_BITS = 16
+CORDIC_ANGLES = [33554432, 19808338, 10466182, 5312797, 2666708, 1334654, 667490, 333765,
+                 166885, 83443, 41722, 20861, 10430, 5215, 2608, 1304,
                  652, 326, 163, 81, 41, 20, 10, 5]
 
 
-def cordic_angle(c_real, c_imag):
-    """Angle of (c_real, c_imag) in 2**-16 of a turn, signed 16 bits."""
-    x, y, z = c_real, c_imag, 0
+def cordic_normalize(c_real, c_imag):
+    """Scale C so that its larger component has bit length 30, truncating when shifting down."""
+    exponent = max(abs(c_real), abs(c_imag)).bit_length()
+    if exponent <= CORDIC_SCALE_BITS:
+        shift = CORDIC_SCALE_BITS - exponent
+        return c_real << shift, c_imag << shift
+    shift = exponent - CORDIC_SCALE_BITS
+    return c_real >> shift, c_imag >> shift
+
+
+def cordic_rotate(c_real, c_imag, trace=None):
+    """Angle of C in 2**-28 of a turn, before rounding; trace collects every x, y and z."""
+    x, y = cordic_normalize(c_real, c_imag)
+    z = 0
     if x < 0:
-        x, y, z = -x, -y, 1 << 19
+        x, y, z = -x, -y, 1 << (ANGLE_BITS - 1)
+    if trace is not None:
+        trace.append((x, y, z))
     for i, angle in enumerate(CORDIC_ANGLES):
         if y >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z + angle
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - angle
-    angle = ((z + 8) >> 4) & 0xFFFF
+        if trace is not None:
+            trace.append((x, y, z))
+    return z
+
+
+def cordic_angle(c_real, c_imag):
+    """Angle of (c_real, c_imag) in 2**-16 of a turn, signed 16 bits."""
+    if c_real == 0 and c_imag == 0:
+        return 0
+    drop = ANGLE_BITS - CFO_BITS
+    z = cordic_rotate(c_real, c_imag)
+    angle = ((z + (1 << (drop - 1))) >> drop) & 0xFFFF
     return angle - 0x10000 if angle >= 0x8000 else angle
 
 
-def metric(c_real, c_imag, p_rounded):
-    return min(65535, (256 * (c_real * c_real + c_imag * c_imag)) // (p_rounded * p_rounded))
+def metric(c_real, c_imag, power):
+    assert power > 0
+    return min(65535, (256 * (c_real * c_real + c_imag * c_imag)) // (power * power))
 
 
 def normalize(c_real, c_imag, power):
@@ -74,6 +105,9 @@ class Event:
     snapshot: bool
     fill: int
     distance: int
+    c_real: int = 0
+    c_imag: int = 0
+    power: int = 0
     keep_after: int = 0
     words: list = field(default_factory=list)
     freeze_frame: int = -1
@@ -107,7 +141,7 @@ class ChannelModel:
         self.plateau = 0
         self.peak = 0
         self.peak_timestamp = 0
-        self.peak_pointer = 0
+        self.distance = 0
         self.armed = True
         self.waiting_holdoff = False
         self.since = 0
@@ -199,31 +233,37 @@ class ChannelModel:
                 self.waiting_holdoff = False
                 self.armed = True
 
-        # Step 9: plateau and peak
+        # Step 9: plateau, peak and the samples since the peak
         length = max(settings.plateau_length, 1)
         old_plateau = self.plateau
+        new_peak = condition and (old_plateau == 0 or magnitude > self.peak)
         if condition:
             self.plateau = min(self.plateau + 1, length)
-            if old_plateau == 0 or magnitude > self.peak:
-                self.peak = magnitude
-                self.peak_timestamp = timestamp
-                self.peak_pointer = pointer
         else:
             self.plateau = 0
+        if new_peak:
+            self.peak = magnitude
+            self.peak_timestamp = timestamp
+            self.distance = 0
+        else:
+            self.distance = min(self.distance + 1, DISTANCE_LIMIT)
 
         # Step 10: fire
         if not (condition and old_plateau == length - 1 and self.armed):
             return None
-        return self.fire(c_real, c_imag, p_rounded, pointer, frame)
+        return self.fire(pointer, frame)
 
-    def fire(self, c_real, c_imag, p_rounded, pointer, frame):
+    def fire(self, pointer, frame):
         settings = self.settings
         self.armed = False
-        distance = (pointer - self.peak_pointer) % HISTORY_WORDS
+        distance = self.distance
+
+        # Take the CFO and metric from the full C and P
+        assert self.power >= 256
         event = Event(channel=self.channel, frame=frame, mark_timestamp=self.peak_timestamp,
-                      cfo=cordic_angle(c_real, c_imag), metric=metric(c_real, c_imag, p_rounded),
+                      cfo=cordic_angle(self.c_real, self.c_imag), metric=metric(self.c_real, self.c_imag, self.power),
                       peak=self.peak, mark_index=0, snapshot=settings.snapshot_enable,
-                      fill=self.fill, distance=distance)
+                      fill=self.fill, distance=distance, c_real=self.c_real, c_imag=self.c_imag, power=self.power)
 
         # Keep a samples after the firing sample, or hold off without snapshot
         if settings.snapshot_enable:

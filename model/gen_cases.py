@@ -37,6 +37,19 @@ RECORD_GAP_FRAMES = 48
 
 INPUT_LIMIT = 30000
 
+# Beats skip this many periods before a register write made during traffic,
+# so that the beats before it have left the lanes and the write has completed
+# before the beat's cycle
+WRITE_PAUSE_PERIODS = 100
+
+# Largest departure, in turns, from a third of a turn between the phase steps
+# of consecutive periods of a stepped STF
+STEP_TURN_JITTER = 0.05
+
+# Entry layout of config.hex: the beat before which the write is made, address, data
+WRITE_BEAT_SHIFT = 44
+WRITE_BEAT_BITS = 20
+
 # Channel sample limits, and the clamped samples that the saturation case needs
 SAMPLE_HIGH = 32767
 SAMPLE_LOW = -32768
@@ -57,6 +70,57 @@ class Preamble:
     phase: int = 0
     data_symbols: int = 2
 
+    def waveform(self, channels, samples, rng):
+        """Start sample and samples at the input rate."""
+        assert self.channel < channels and self.phase < channels
+        wave = stf.preamble(self.channel, channels, self.offset_hz, self.data_symbols, rng)
+        wave *= self.amplitude * np.exp(2j * np.pi * rng.random())
+        return channels * self.frame + self.phase, wave
+
+
+@dataclass
+class SteppedStf:
+    """An STF turned to a new phase every period, then stepped up in the phase of the period before."""
+    channel: int
+    amplitude: float
+    gain: float
+    step_frame: int
+    offset_hz: float = 0.0
+    step_samples: int = 100
+
+    def waveform(self, channels, samples, rng):
+        period = 16 * channels
+        periods = -(-samples // period)
+        wave = stf.stf_waveform(stf.channel_centre_hz(self.channel, channels), stf.input_rate_hz(channels),
+                                self.offset_hz, periods)[:samples] * self.amplitude
+
+        # Turn the phase step between periods by about a third of a turn each
+        # period, so that the lag products of any three periods cancel and
+        # the weak part fails a high threshold
+        steps = np.cumsum(1 / 3 + rng.uniform(-STEP_TURN_JITTER, STEP_TURN_JITTER, periods))
+        turns = np.cumsum(steps)
+        phases = np.repeat(np.exp(2j * np.pi * turns), period)[:samples]
+
+        # Step up from a period boundary, keeping the phase of the period before
+        first = channels * self.step_frame
+        assert first % period == 0 and first >= period
+        step = slice(first, first + channels * self.step_samples)
+        phases[step] = self.gain * phases[first - 1]
+        return 0, wave * phases
+
+
+@dataclass
+class PeriodicStf:
+    """An STF that repeats from the first sample to the last."""
+    channel: int
+    amplitude: float
+
+    def waveform(self, channels, samples, rng):
+        periods = -(-samples // (16 * channels))
+        wave = stf.stf_waveform(stf.channel_centre_hz(self.channel, channels), stf.input_rate_hz(channels),
+                                0.0, periods)
+        return 0, wave * self.amplitude * np.exp(2j * np.pi * rng.random())
+
 
 @dataclass
 class Case:
@@ -71,6 +135,7 @@ class Case:
     r_max: int = 60
     expect: object = None
     control: dict = None
+    writes: list = field(default_factory=list)
 
 
 @dataclass
@@ -99,12 +164,9 @@ def build_beats(case):
         length = end - channels * start
         signal[channels * start:end] += rng.normal(0, sigma, length) + 1j * rng.normal(0, sigma, length)
 
-    # Add preambles
+    # Add preambles and other waveforms
     for preamble in case.preambles:
-        assert preamble.channel < channels and preamble.phase < channels
-        wave = stf.preamble(preamble.channel, channels, preamble.offset_hz, preamble.data_symbols, rng)
-        wave *= preamble.amplitude * np.exp(2j * np.pi * rng.random())
-        start = channels * preamble.frame + preamble.phase
+        start, wave = preamble.waveform(channels, samples, rng)
         wave = wave[:samples - start]
         signal[start:start + len(wave)] += wave
 
@@ -116,9 +178,11 @@ def build_beats(case):
     real = real.tolist()
     imag = imag.tolist()
     beats = []
+    write_beats = sorted({beat for beat, _, _ in case.writes})
     for beat in range(samples // 2):
         data = pack_beat((real[2 * beat], imag[2 * beat]), (real[2 * beat + 1], imag[2 * beat + 1]))
-        beats.append((beat_cycle(beat, channels), data))
+        pause = WRITE_PAUSE_PERIODS * PERIOD_CYCLES * sum(1 for write_beat in write_beats if write_beat <= beat)
+        beats.append((beat_cycle(beat, channels) + pause, data))
     return beats
 
 
@@ -129,9 +193,9 @@ def channel_results(events, instance):
 def release_trial(task):
     """Run one channel with the given R for each event and compare it with the base run."""
     channel, delays = task
-    samples, timestamps, settings, instance, expected = TRIAL_INPUT[channel]
+    samples, timestamps, settings, changes, instance, expected = TRIAL_INPUT[channel]
     events = mpd.run_channel(channel, settings, samples, timestamps,
-                             lambda event: delays[min(event, len(delays) - 1)])
+                             lambda event: delays[min(event, len(delays) - 1)], changes)
     if channel_results(events, instance) == expected:
         return None
     return f"channel {channel} changes with release delays {delays[:4]}: fires at " \
@@ -141,6 +205,7 @@ def release_trial(task):
 def check_release_independence(case, channel_real, channel_imag, timestamps, base_events):
     """Re-run every channel that froze with other release delays and compare its packets."""
     configuration = case.configuration
+    changes = mpd.configuration_changes(configuration, case.writes)
     rng = random.Random(case.seed)
     tasks = []
     TRIAL_INPUT.clear()
@@ -150,7 +215,8 @@ def check_release_independence(case, channel_real, channel_imag, timestamps, bas
             continue
         samples = list(zip(channel_real[:, channel].tolist(), channel_imag[:, channel].tolist()))
         TRIAL_INPUT[channel] = (samples, timestamps, configuration.channel_settings(channel),
-                                configuration.instance, channel_results(base, configuration.instance))
+                                mpd.channel_changes(changes, channel), configuration.instance,
+                                channel_results(base, configuration.instance))
 
         # Try every uniform R, then random R for each event
         tasks += [(channel, [r]) for r in range(1, case.r_max + 1)]
@@ -180,6 +246,13 @@ def order_is_free(events):
     for first, second in zip(events, events[1:]):
         if first.channel != second.channel and second.frame - first.frame < ORDER_WINDOW_FRAMES:
             return True
+
+    # A record may leave ahead of a snapshot record whose channel has not frozen yet
+    for waiting in events:
+        if waiting.snapshot and any(other.channel != waiting.channel
+                                    and waiting.frame <= other.frame <= waiting.freeze_frame
+                                    for other in events):
+            return True
     return False
 
 
@@ -188,7 +261,7 @@ def evaluate(case):
     beats = build_beats(case)
     configuration = case.configuration
     channel_real, channel_imag, timestamps = mpd.channel_samples(configuration, beats, case.ts_base)
-    events, packets = mpd.run(configuration, beats, case.ts_base, lambda channel, event: R_NOMINAL)
+    events, packets = mpd.run(configuration, beats, case.ts_base, lambda channel, event: R_NOMINAL, case.writes)
 
     # Check that every snapshot event froze inside the stimulus
     for event in events:
@@ -205,7 +278,7 @@ def evaluate(case):
     control_events = None
     if case.control:
         control = replace(configuration, **case.control)
-        control_events = len(mpd.run(control, beats, case.ts_base, lambda channel, event: R_NOMINAL)[0])
+        control_events = len(mpd.run(control, beats, case.ts_base, lambda channel, event: R_NOMINAL, case.writes)[0])
         if control_events <= len(events):
             raise RuntimeError(f"{case.name}: the control settings {case.control} fire no more events")
     return Result(beats, events, packets, trials, control_events)
@@ -220,10 +293,13 @@ def hex_text(width_bits, entries):
 
 
 def case_files(case, beats, packets, any_order):
-    writes = case.configuration.register_writes()
+    writes = [(0, address, data) for address, data in case.configuration.register_writes()]
+    writes += sorted(case.writes, key=lambda write: write[0])
+    assert all(0 < beat < len(beats) and beat < 1 << WRITE_BEAT_BITS for beat, _, _ in case.writes)
     chain_beats = [(int(last) << 64) | data for packet in packets for data, last in packet]
     return {
-        "config.hex": hex_text(64, [(address << 32) | data for address, data in writes]),
+        "config.hex": hex_text(64, [(beat << WRITE_BEAT_SHIFT) | (address << 32) | data
+                                    for beat, address, data in writes]),
         "ingress.hex": hex_text(96, [(cycle << 64) | data for cycle, data in beats]),
         "expected.hex": hex_text(68, chain_beats),
         "meta.hex": hex_text(64, [case.ts_base, len(beats), len(packets), int(any_order)]),
@@ -467,6 +543,105 @@ def saturation_case(channels):
                 preambles=preambles, expect=lambda events: expect_saturation(events, channel))
 
 
+# Cases of the record arithmetic
+
+def channel_magnitude(event):
+    return max(abs(event.c_real), abs(event.c_imag))
+
+
+# Every record's C components lie below 2**16 and one record's below 2**11,
+# where the CFO depends on the normalization before the CORDIC
+WEAK_C_LIMIT = 1 << 16
+WEAK_C_SMALL = 1 << 11
+
+
+def expect_weak_signal(events, channels, preambles):
+    if len(events) != preambles or len(set(channels_of(events))) != channels:
+        return f"{len(events)} events on channels {sorted(set(channels_of(events)))}, expected {preambles} on all"
+    largest = max(channel_magnitude(event) for event in events)
+    smallest = min(channel_magnitude(event) for event in events)
+    if largest >= WEAK_C_LIMIT or smallest >= WEAK_C_SMALL:
+        return f"C components reach {largest} and start at {smallest}, expected below {WEAK_C_LIMIT} " \
+               f"and one below {WEAK_C_SMALL}"
+    return None
+
+
+def weak_signal_case(channels):
+    preambles = [
+        Preamble(0, 60, 6, 120e3, phase=1), Preamble(1, 110, 8, -80e3, phase=3),
+        Preamble(2, 170, 7, 45e3, phase=2), Preamble(3, 230, 10, -160e3, phase=0),
+        Preamble(0, 480, 36, -20e3, phase=3), Preamble(1, 540, 6, 175e3, phase=1),
+        Preamble(2, 600, 24, -130e3, phase=0), Preamble(3, 660, 9, 95e3, phase=2),
+    ]
+    configuration = base_configuration(channels, instance=3, snapshot_enable=0, power_min=[1] * channels)
+    preambles = with_lane_copies(preambles, channels)
+    return Case("weak_signal", "weak preambles of amplitude 6 to 36 with the power floor at 1, small C",
+                seed=31, frames=1000, ts_base=0x0000_0001_0000_0000, configuration=configuration,
+                preambles=preambles, noise=[(0, 0.7)],
+                expect=lambda events: expect_weak_signal(events, channels, len(preambles)))
+
+
+# Cr clamps at 20 bits: C above this, once rounded by s bits
+CR_LIMIT = 1 << 19
+
+
+def expect_strong_step(events, channels, steps):
+    fired = sorted(channels_of(events))
+    if fired != list(range(channels)):
+        return f"channels {fired} fire, expected each once"
+    for event, step in zip(sorted(events, key=lambda event: event.channel),
+                           sorted(steps, key=lambda step: step.channel)):
+        shift = max(0, event.power.bit_length() - 18)
+        if not step.step_frame <= event.frame < step.step_frame + step.step_samples:
+            return f"channel {event.channel} fires at frame {event.frame}, outside its step from {step.step_frame}"
+        if channel_magnitude(event) < CR_LIMIT << shift:
+            return f"channel {event.channel} fires with C ({event.c_real}, {event.c_imag}) within Cr's range"
+    return None
+
+
+def strong_step_case(channels):
+    steps = [SteppedStf(0, 40, 80, 160, 30e3), SteppedStf(2, 70, 50, 320, -110e3),
+             SteppedStf(1, 55, 65, 480, 150e3), SteppedStf(3, 45, 75, 640, -60e3)]
+    if channels > LANE_CHANNELS:
+        steps += [replace(step, channel=step.channel + LANE_CHANNELS, step_frame=step.step_frame + 16,
+                          offset_hz=-step.offset_hz) for step in steps]
+    configuration = base_configuration(channels, instance=4, snapshot_enable=0, threshold=[0xF0] * channels,
+                                       plateau_length=per_lane([12, 13, 14, 15], channels),
+                                       power_min=[1] * channels)
+    return Case("strong_step", "STFs with a new phase every period, one at a time stepped up 50 to 80 times",
+                seed=20, frames=800, ts_base=0x0000_00F0_0000_0000, configuration=configuration,
+                preambles=steps, noise=[(0, 2.0)], expect=lambda events: expect_strong_step(events, channels, steps))
+
+
+def expect_late_mark(events, channels):
+    rounds = [[event for event in events if event.channel == channel] for channel in range(channels)]
+    if any(len(own) != 2 for own in rounds):
+        return f"channels fire {[len(own) for own in rounds]} times, expected twice each"
+    late = [own[1] for own in rounds]
+    if min(event.distance for event in late) < 256:
+        return f"the second events lie {[event.distance for event in late]} samples after their marks, " \
+               f"expected 256 or more"
+    return None
+
+
+# The plateau length written during traffic, and the frame before which it is written
+PLATEAU_LEN_ADDRESS = 0x060
+LATE_PLATEAU_LENGTH = 255
+LATE_WRITE_FRAME = 500
+
+
+def late_mark_case(channels):
+    waves = [PeriodicStf(channel, 6000 if channels == LANE_CHANNELS else 5000) for channel in range(channels)]
+    configuration = base_configuration(channels, instance=1, snapshot_enable=0, holdoff=0,
+                                       plateau_length=[2] * channels)
+    write_beat = LATE_WRITE_FRAME * beats_per_frame(channels)
+    writes = [(write_beat, PLATEAU_LEN_ADDRESS + 4 * channel, LATE_PLATEAU_LENGTH) for channel in range(channels)]
+    return Case("late_mark", "a periodic STF on every channel, the plateau length raised from 2 to 255 in traffic",
+                seed=21, frames=800, ts_base=0x0000_0002_0000_0000, configuration=configuration,
+                preambles=waves, noise=[(0, 0.0)], writes=writes,
+                expect=lambda events: expect_late_mark(events, channels))
+
+
 def place_rearm(case):
     """Move the second preamble to the earliest frame at which results do not depend on R."""
     first_only = replace(case, preambles=case.preambles[:1])
@@ -490,7 +665,8 @@ def place_rearm(case):
 
 
 CASES = [workload_case, all_channels_case, centres_case, silent_case,
-         two_packets_case, rearm_snapshot_case, config_case, saturation_case]
+         two_packets_case, rearm_snapshot_case, config_case, saturation_case,
+         weak_signal_case, strong_step_case, late_mark_case]
 
 
 def main():

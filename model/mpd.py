@@ -1,10 +1,10 @@
 # Whole-macro reference model
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from channelizer import channelize
 from detector import ChannelModel, ChannelSettings
-from ingress import frame_timestamps, rotate, unpack_beats
+from ingress import beats_per_frame, frame_timestamps, rotate, unpack_beats
 from records import abort_packet, event_packet
 
 CHANNELS = 4
@@ -72,15 +72,51 @@ def channel_samples(configuration, beats, ts_base):
     return channel_real, channel_imag, timestamps
 
 
-def run_channel(channel, settings, samples, timestamps, release_after):
+# Registers that may be written during traffic, as (address, field, width)
+TRAFFIC_REGISTERS = [(0x008, "enable", 8), (0x00C, "snapshot_enable", 8), (0x010, "post_trigger", 8),
+                     (0x014, "holdoff", 8)]
+CHANNEL_REGISTERS = [(0x040, "threshold", 8), (0x060, "plateau_length", 8), (0x080, "power_min", 16)]
+
+
+def after_write(configuration, address, data):
+    """The configuration after one register write made during traffic."""
+    for register, name, width in TRAFFIC_REGISTERS:
+        if address == register:
+            return replace(configuration, **{name: data & ((1 << width) - 1)})
+    for base, name, width in CHANNEL_REGISTERS:
+        channel = (address - base) // 4
+        if base <= address < base + 32 and address % 4 == 0:
+            values = list(getattr(configuration, name))
+            if channel < configuration.channels:
+                values[channel] = data & ((1 << width) - 1)
+            return replace(configuration, **{name: values})
+    raise ValueError(f"the model takes no write to 0x{address:03X} during traffic")
+
+
+def configuration_changes(configuration, writes):
+    """Apply writes (beat, address, data) made before a beat: (frame, configuration) from that frame on."""
+    per_frame = beats_per_frame(configuration.channels)
+    changes = []
+    for beat, address, data in sorted(writes, key=lambda write: write[0]):
+        assert beat > 0, "writes before the stream belong to the configuration"
+        configuration = after_write(configuration, address, data)
+        changes.append((beat // per_frame, configuration))
+    return changes
+
+
+def run_channel(channel, settings, samples, timestamps, release_after, changes=()):
     """Run one channel's history and detector over all frames.
 
     release_after(event_number) gives R, the number of frames that the channel
-    discards after its freeze before the release.
+    discards after its freeze before the release. changes lists (frame,
+    settings), the channel's registers from that frame on.
     """
     model = ChannelModel(channel, settings)
+    pending = sorted(changes, key=lambda change: change[0])
     release_frame = None
     for frame, sample in enumerate(samples):
+        while pending and pending[0][0] <= frame:
+            model.settings = pending.pop(0)[1]
         if model.frozen and frame == release_frame:
             model.release()
             release_frame = None
@@ -91,15 +127,25 @@ def run_channel(channel, settings, samples, timestamps, release_after):
     return model.events
 
 
-def run(configuration, beats, ts_base, release_after=lambda channel, event: 40):
-    """Run the whole model. Returns the events in firing order and the chain packets."""
+def channel_changes(changes, channel):
+    return [(frame, configuration.channel_settings(channel)) for frame, configuration in changes]
+
+
+def run(configuration, beats, ts_base, release_after=lambda channel, event: 40, writes=()):
+    """Run the whole model. Returns the events in firing order and the chain packets.
+
+    writes lists register writes (beat, address, data), each made before that
+    beat, so it applies from the frame that holds the beat.
+    """
     channel_real, channel_imag, timestamps = channel_samples(configuration, beats, ts_base)
+    changes = configuration_changes(configuration, writes)
     events = []
     for channel in range(configuration.channels):
         samples = list(zip(channel_real[:, channel].tolist(), channel_imag[:, channel].tolist()))
         settings = configuration.channel_settings(channel)
         events += run_channel(channel, settings, samples, timestamps,
-                              lambda event, channel=channel: release_after(channel, event))
+                              lambda event, channel=channel: release_after(channel, event),
+                              channel_changes(changes, channel))
     events.sort(key=lambda event: (event.frame, event.channel))
     packets = [abort_packet()] + [event_packet(event, configuration.instance) for event in events]
     return events, packets
