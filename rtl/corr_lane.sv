@@ -50,6 +50,7 @@ module corr_lane #(
   localparam logic [7:0]  RECORD_MARKER = 8'hA5;
   localparam logic [8:0]  FILL_LIMIT = 9'd256;
   localparam logic [8:0]  SINCE_LIMIT = 9'd511;
+  localparam logic [14:0] DISTANCE_LIMIT = 15'd32767;
 
   // Registers
   logic [3:0]         detect_enable;
@@ -140,7 +141,7 @@ module corr_lane #(
   logic [7:0]         bank_holdoff [4];
   logic [21:0]        bank_peak [4];
   logic [47:0]        bank_peak_time [4];
-  logic [7:0]         bank_peak_pointer [4];
+  logic [14:0]        bank_distance [4];
   logic [3:0]         accumulate_enable;
   logic [3:0]         detect_write_enable;
   logic [3:0]         peak_enable;
@@ -231,8 +232,6 @@ module corr_lane #(
   logic               square_enough;
   logic [7:0]         square_keep;
   logic               square_floor;
-  logic signed [19:0] square_c_i;
-  logic signed [19:0] square_c_q;
   logic [21:0]        square_magnitude;
   logic [38:0]        square_c_i2;
   logic [38:0]        square_c_q2;
@@ -246,12 +245,9 @@ module corr_lane #(
   logic               compare_enough;
   logic [7:0]         compare_keep;
   logic               compare_floor;
-  logic signed [19:0] compare_c_i;
-  logic signed [19:0] compare_c_q;
   logic [21:0]        compare_magnitude;
   logic [39:0]        compare_sum;
   logic [43:0]        compare_scaled;
-  logic [36:0]        compare_p2;
 
   // Decision
   logic               pass;
@@ -264,7 +260,7 @@ module corr_lane #(
   logic [7:0]         holdoff_read;
   logic [21:0]        peak_read;
   logic [47:0]        peak_time_read;
-  logic [7:0]         peak_pointer_read;
+  logic [14:0]        distance_read;
   logic [8:0]         since_count;
   logic               rearm;
   logic               armed_now;
@@ -278,17 +274,18 @@ module corr_lane #(
   logic [7:0]         holdoff_next;
   logic               snapshot_now;
   logic [8:0]         mark_base;
-  logic [7:0]         distance;
+  logic [14:0]        distance_count;
+  logic [14:0]        distance_next;
+  logic [15:0]        index_kept;
   logic [15:0]        mark_index;
   logic [15:0]        mark_peak;
   logic [47:0]        mark_time;
   logic               loop_conflict;
 
   // Records
-  logic signed [19:0] record_c_i [4];
-  logic signed [19:0] record_c_q [4];
-  logic [39:0]        record_sum [4];
-  logic [36:0]        record_p2 [4];
+  logic signed [38:0] record_c_i [4];
+  logic signed [38:0] record_c_q [4];
+  logic [36:0]        record_p [4];
   logic [47:0]        record_time [4];
   logic [15:0]        record_peak [4];
   logic [15:0]        record_index [4];
@@ -806,8 +803,6 @@ module corr_lane #(
       square_enough <= 1'b0;
       square_keep <= '0;
       square_floor <= 1'b0;
-      square_c_i <= '0;
-      square_c_q <= '0;
       square_magnitude <= '0;
       square_c_i2 <= '0;
       square_c_q2 <= '0;
@@ -820,8 +815,6 @@ module corr_lane #(
       square_enough <= round_enough;
       square_keep <= round_keep;
       square_floor <= round_floor;
-      square_c_i <= round_c_i;
-      square_c_q <= round_c_q;
       square_magnitude <= round_magnitude;
       square_c_i2 <= 39'(39'(round_c_i) * 39'(round_c_i));
       square_c_q2 <= 39'(39'(round_c_q) * 39'(round_c_q));
@@ -840,12 +833,9 @@ module corr_lane #(
       compare_enough <= 1'b0;
       compare_keep <= '0;
       compare_floor <= 1'b0;
-      compare_c_i <= '0;
-      compare_c_q <= '0;
       compare_magnitude <= '0;
       compare_sum <= '0;
       compare_scaled <= '0;
-      compare_p2 <= '0;
     end else begin
       compare_valid <= square_valid;
       compare_channel <= square_channel;
@@ -854,12 +844,9 @@ module corr_lane #(
       compare_enough <= square_enough;
       compare_keep <= square_keep;
       compare_floor <= square_floor;
-      compare_c_i <= square_c_i;
-      compare_c_q <= square_c_q;
       compare_magnitude <= square_magnitude;
       compare_sum <= 40'(square_c_i2) + 40'(square_c_q2);
       compare_scaled <= 44'(threshold[square_channel]) * 44'(square_p2);
-      compare_p2 <= square_p2;
     end
   end
 
@@ -876,7 +863,7 @@ module corr_lane #(
   assign holdoff_read = bank_holdoff[compare_channel];
   assign peak_read = bank_peak[compare_channel];
   assign peak_time_read = bank_peak_time[compare_channel];
-  assign peak_pointer_read = bank_peak_pointer[compare_channel];
+  assign distance_read = bank_distance[compare_channel];
 
   // Count the visit while waiting for the holdoff
   assign since_count = since_read == SINCE_LIMIT ? SINCE_LIMIT : since_read + 9'd1;
@@ -915,12 +902,16 @@ module corr_lane #(
     end
   end
 
+  // Count the samples since the peak
+  assign distance_count = distance_read == DISTANCE_LIMIT ? DISTANCE_LIMIT : distance_read + 15'd1;
+  assign distance_next = update ? 15'd0 : distance_count;
+
   // Place the mark in the snapshot
   assign mark_peak = update ? compare_magnitude[21:6] : peak_read[21:6];
   assign mark_time = update ? frame_time_peak : peak_time_read;
-  assign distance = update ? 8'd0 : compare_pointer - peak_pointer_read;
   assign mark_base = snapshot_now ? 9'd255 - 9'(compare_keep) : 9'd255;
-  assign mark_index = 16'(mark_base) - 16'(distance);
+  assign index_kept = 16'(mark_base) - 16'(distance_count);
+  assign mark_index = update ? 16'(mark_base) : index_kept;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -948,13 +939,12 @@ module corr_lane #(
     logic               waiting;
     logic [8:0]         since;
     logic [7:0]         holdoff_latched;
+    logic [14:0]        distance;
     logic [21:0]        peak;
     logic [47:0]        peak_time;
-    logic [7:0]         peak_pointer;
-    logic signed [19:0] c_i_fired;
-    logic signed [19:0] c_q_fired;
-    logic [39:0]        sum_fired;
-    logic [36:0]        p2_fired;
+    logic signed [38:0] c_i_fired;
+    logic signed [38:0] c_q_fired;
+    logic [36:0]        p_fired;
     logic [47:0]        time_fired;
     logic [15:0]        peak_fired;
     logic [15:0]        index_fired;
@@ -1013,12 +1003,14 @@ module corr_lane #(
         waiting <= 1'b0;
         since <= '0;
         holdoff_latched <= '0;
+        distance <= '0;
       end else begin
         plateau <= plateau_next;
         armed <= armed_next;
         waiting <= waiting_next;
         since <= since_next;
         holdoff_latched <= holdoff_next;
+        distance <= distance_next;
       end
     end
 
@@ -1029,30 +1021,29 @@ module corr_lane #(
       if (!rst_n) begin
         peak <= '0;
         peak_time <= '0;
-        peak_pointer <= '0;
       end else begin
         peak <= compare_magnitude;
         peak_time <= frame_time_peak;
-        peak_pointer <= compare_pointer;
       end
     end
 
     // Capture the record at firing
+    // C and P come straight from this bank, which still holds the firing
+    // visit's sums because the channel's next visit enters the loop only
+    // after this one has left it.
     always_ff @(posedge record_clock or negedge rst_n) begin
       if (!rst_n) begin
         c_i_fired <= '0;
         c_q_fired <= '0;
-        sum_fired <= '0;
-        p2_fired <= '0;
+        p_fired <= '0;
         time_fired <= '0;
         peak_fired <= '0;
         index_fired <= '0;
         snapshot_fired <= 1'b0;
       end else begin
-        c_i_fired <= compare_c_i;
-        c_q_fired <= compare_c_q;
-        sum_fired <= compare_sum;
-        p2_fired <= compare_p2;
+        c_i_fired <= c_i;
+        c_q_fired <= c_q;
+        p_fired <= p;
         time_fired <= mark_time;
         peak_fired <= mark_peak;
         index_fired <= mark_index;
@@ -1072,11 +1063,10 @@ module corr_lane #(
     assign bank_holdoff[j] = holdoff_latched;
     assign bank_peak[j] = peak;
     assign bank_peak_time[j] = peak_time;
-    assign bank_peak_pointer[j] = peak_pointer;
+    assign bank_distance[j] = distance;
     assign record_c_i[j] = c_i_fired;
     assign record_c_q[j] = c_q_fired;
-    assign record_sum[j] = sum_fired;
-    assign record_p2[j] = p2_fired;
+    assign record_p[j] = p_fired;
     assign record_time[j] = time_fired;
     assign record_peak[j] = peak_fired;
     assign record_index[j] = index_fired;
@@ -1138,18 +1128,20 @@ module corr_lane #(
     end
   end
 
+  // Feed the unit the record of the channel it serves. The unit reads it only
+  // from the cycle after start, once angle_channel has turned, and the record
+  // stays put until it has left the lane.
   lane_angle u_angle (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (angle_start),
-    .cr_i         (record_c_i[next_turn]),
-    .cr_q         (record_c_q[next_turn]),
-    .square_sum   (record_sum[next_turn]),
-    .power_square (record_p2[next_turn]),
-    .busy         (angle_busy),
-    .done         (angle_done),
-    .cfo          (angle_cfo),
-    .metric       (angle_metric)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (angle_start),
+    .c_i    (record_c_i[angle_channel]),
+    .c_q    (record_c_q[angle_channel]),
+    .power  (record_p[angle_channel]),
+    .busy   (angle_busy),
+    .done   (angle_done),
+    .cfo    (angle_cfo),
+    .metric (angle_metric)
   );
 
   // Hold the record until event_merge takes it
