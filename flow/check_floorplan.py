@@ -150,9 +150,17 @@ def main():
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["CORE_UTILIZATION_TOLERANCE"])
     utilization = 100 * netlist_area / core_area
-    print(f"check: utilization {utilization:.2f}% of the synthesized cells and SRAMs (target {target}% within {tolerance}), "
+    print(f"check: utilization {utilization:.2f}% of the synthesized cells and SRAMs (target {target}% at RTL freeze), "
           f"{100 * placed_area / core_area:.2f}% of the placed cells")
-    if abs(utilization - target) > tolerance:
+    if "CORE_WIDTH" in settings and "CORE_HEIGHT" in settings:
+        frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+        if abs(core[2] - core[0] - frozen[0]) > 0.01 or abs(core[3] - core[1] - frozen[1]) > 0.01:
+            fail(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um is not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+        ceiling = float(settings["CORE_UTILIZATION_CEILING"])
+        print(f"check: frozen core, utilization at most {ceiling}% after RTL freeze")
+        if utilization > ceiling:
+            fail(f"utilization {utilization:.2f}% is above the frozen core's {ceiling}%")
+    elif abs(utilization - target) > tolerance:
         fail(f"utilization {utilization:.2f}% is off the target {target}%")
 
     # SRAMs inside the core, apart, in allowed orientations
