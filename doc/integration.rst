@@ -196,10 +196,13 @@ edge. While a reset is asserted, its clock must run for at least 4 cycles of
 the slower clock (80 ns, 4 ``hclk`` cycles). Each reset acts on its own
 domain alone.
 
-The ports follow ``core_rst_n`` through its synchronizer: they can take a
-beat at up to three ``core_clk`` edges after it falls, which the reset
-discards, and stay low for up to four edges after it rises. In between, they
-behave as follows.
+The ports follow ``core_rst_n`` through its synchronizer: ``ingress_tready``
+and ``chain_in_tready`` can take a beat at up to three ``core_clk`` edges
+after it falls, which the reset discards, and ``chain_out`` can send one in
+that time. ``ingress_tready`` and ``chain_in_tready`` stay low for up to
+four edges after it rises, and the abort packet's first beat is offered on
+``chain_out`` no earlier than the sixth edge. In between, the ports behave
+as follows.
 
 ==============  ==================================================
 Interface       Ports during a core reset

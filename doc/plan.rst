@@ -320,8 +320,9 @@ Context
      - 8
      - plateau count
    * - peak
-     - 22 + 48 + 8
-     - largest ``|X|`` since the plateau began, its timestamp and pointer
+     - 22 + 48 + 15
+     - largest ``|X|`` since the plateau began, its timestamp, and ``d``,
+       the samples since it
    * - state
      - about 12
      - armed, fired, latched snapshot enable, since-fire count, holdoff
@@ -355,7 +356,8 @@ A visit processes sample ``r(n) = a + jb`` with lag samples ``r(n-16)``,
    ``since >= HOLDOFF`` as latched.
 9. Plateau and peak: if ``cond``, ``plateau = min(plateau + 1, L)``, and if
    the old plateau was 0 or ``|X| > peak``, set the peak to ``|X|`` with this
-   visit's ``t`` and ``wp``. If not ``cond``, ``plateau = 0``.
+   visit's ``t`` and set ``d = 0``; on any other visit
+   ``d = min(d + 1, 32767)``. If not ``cond``, ``plateau = 0``.
    ``L = max(PLATEAU_LEN[c], 1)``.
 10. Fire when ``cond``, the old plateau was ``L - 1``, the channel is armed,
     and its previous record has left the lane.
@@ -437,8 +439,9 @@ The test ``|C|**2 >= T * P**2`` is made on operands normalized together. Let
 
 where ``round_s`` is the half-up rounding by ``s`` bits (no change for
 ``s = 0``) and ``T`` is ``THRESHOLD[c]``, a fraction in 1/256. Saturating
-``Cr`` never changes the outcome, because a saturated ``Cr`` already exceeds
-``Pr``. The power floor keeps a silent or near-silent channel from passing
+``Cr`` never changes the test's outcome, because a saturated ``Cr`` already
+exceeds ``Pr``. The record's CFO and metric do not use ``Cr`` and ``Pr``.
+The power floor keeps a silent or near-silent channel from passing
 with ``0 >= 0``.
 
 Events
@@ -447,7 +450,8 @@ Events
 At firing the channel latches ``SNAPSHOT_ENABLE[c]``, ``POST_TRIGGER`` and
 ``HOLDOFF``, so later register writes affect only later events, and counts
 the event in ``EVENT_COUNT[c]``. The record holds the peak's timestamp
-(the timing mark), and from the firing visit ``Cr``, ``Pr`` and ``|X|``-peak.
+(the timing mark), and from the firing visit ``C``, ``P``, ``d`` and the
+peak ``|X|``.
 
 - Snapshot latched off: the channel is not armed until ``since >= HOLDOFF``;
   ``C``, ``P`` and the window keep running.
@@ -461,13 +465,13 @@ the event in ``EVENT_COUNT[c]``. The record holds the peak's timestamp
   The channel stays unarmed until it is released.
 
 The timing mark's index in the snapshot is ``255 - a - d``, where ``d`` is the
-number of samples from the mark to the firing sample (0 when the firing
-sample is the peak). The index is a signed 16-bit number and is negative when
-the mark lies before the snapshot. Records without a snapshot carry
-``255 - d``.
+firing visit's count of samples from the mark to the firing sample (0 when
+the firing sample is the peak), which saturates at 32767. The index is a
+signed 16-bit number, at least -32767, and is negative when the mark lies
+before the snapshot. Records without a snapshot carry ``255 - d``.
 
 After firing, each lane computes the CFO and the metric from the captured
-``Cr`` and ``Pr`` with one iterative unit, serving its channels in turn, and
+``C`` and ``P`` with one iterative unit, serving its channels in turn, and
 hands the record to ``event_merge``. Until then the channel is not armed.
 A record is queued or dropped within 320 clocks of the last beat of the
 frame that fires it; the exact time is free.
@@ -484,26 +488,37 @@ CFO
 ~~~
 
 The CFO is the angle of ``C`` at the firing visit, in units of 2**-16 of a
-turn, computed from ``Cr`` by this CORDIC, all integers:
+turn. It is computed from the full ``C`` by this CORDIC, all integers:
 
-1. ``x = Cr_i``, ``y = Cr_q``, ``z = 0``. If ``x < 0``: ``x = -x``,
-   ``y = -y``, ``z = 2**19``.
-2. For ``i = 0 .. 15``: if ``y >= 0``, ``x, y, z = x + (y >> i), y - (x >> i),
+1. If ``C = 0``, ``CFO = 0``.
+2. Let ``e`` be the bit length of ``max(|C_i|, |C_q|)``. Normalize both
+   parts to ``u = C * 2**(30 - e)`` if ``e <= 30``, else
+   ``u = C >> (e - 30)`` with an arithmetic shift, so that the larger part
+   lies between 2**29 and 2**30.
+3. ``x = u_i``, ``y = u_q``, ``z = 0``. If ``x < 0``: ``x = -x``,
+   ``y = -y``, ``z = 2**27``.
+4. For ``i = 0 .. 23``: if ``y >= 0``, ``x, y, z = x + (y >> i), y - (x >> i),
    z + A_i``; else ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``, with
    arithmetic shifts of the old ``x`` and ``y``.
-3. ``CFO = ((z + 8) >> 4) mod 2**16``, as a signed 16-bit field.
+5. ``CFO = ((z + 2**11) >> 12) mod 2**16``, as a signed 16-bit field.
 
-``A_i = floor(atan(2**-i) / (2*pi) * 2**20 + 0.5)``: 131072, 77376, 40884,
-20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5. ``x`` and
-``y`` need 23 bits signed. The carrier offset in hertz is
-``CFO * 20e6 / (16 * 65536)``.
+``A_i = floor(atan(2**-i) / (2*pi) * 2**28 + 0.5)``: 33554432, 19808338,
+10466182, 5312797, 2666708, 1334654, 667490, 333765, 166885, 83443, 41722,
+20861, 10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5. ``x``
+needs 33 bits signed, ``y`` 32 and ``z`` 29. The final ``z`` lies within
+2**-24 of a turn of the angle of ``C`` (the model's self-check measures
+10.4 * 2**-28 at most over a million vectors of every scale), so the CFO is
+the angle rounded to the nearest 2**-16 of a turn, except where the angle
+lies within 2**-24 of a turn of a half step, where either neighbour can be
+given. The carrier offset in hertz is ``CFO * 20e6 / (16 * 65536)``.
 
 Metric
 ~~~~~~
 
-The metric is ``min(65535, floor(256 * (Cr_i**2 + Cr_q**2) / Pr**2))``, the
-plateau ratio ``|C|**2 / P**2`` in 1/256, computed by an iterative divider.
-``Pr`` is at least 1 whenever the channel fires, because of the power floor.
+The metric is ``min(65535, floor(256 * (C_i**2 + C_q**2) / P**2))``, the
+plateau ratio ``|C|**2 / P**2`` in 1/256, exact for the full ``C`` and
+``P``. ``P`` is at least 256 whenever the channel fires, because of the power
+floor.
 
 Records and the chain
 ---------------------
