@@ -29,9 +29,9 @@ module lane_angle (
   localparam logic [5:0] LAST_SQUARE = 6'd20;
   localparam logic [5:0] LAST_STEP = 6'd37;
 
-  // Steps of the angle: x, y, then 24 rotations
-  localparam logic [5:0] FIRST_ROTATION = 6'd3;
-  localparam logic [5:0] LAST_ROTATION = 6'd26;
+  // Steps of the angle: scale C_i, take x and scale C_q, take y, then 24 rotations
+  localparam logic [5:0] FIRST_ROTATION = 6'd4;
+  localparam logic [5:0] LAST_ROTATION = 6'd27;
 
   logic [5:0]         step;
   logic               loading;
@@ -49,6 +49,7 @@ module lane_angle (
   logic               left_half;
   logic signed [38:0] part;
   logic signed [67:0] scaled;
+  logic signed [30:0] scaled_part;
   logic signed [33:0] folded;
 
   // Rotation
@@ -105,7 +106,7 @@ module lane_angle (
   // Scale C_i, then C_q, so that the larger part has 30 bits, flooring what drops off
   assign part = step[0] ? c_i : c_q;
   assign scaled = 68'(signed'({part, 29'd0})) >>> normal_shift;
-  assign folded = left_half ? -34'(signed'(scaled[30:0])) : 34'(signed'(scaled[30:0]));
+  assign folded = left_half ? -34'(scaled_part) : 34'(scaled_part);
 
   // Turn by atan(2**-i) against the sign of y
   assign clockwise = !y[33];
@@ -140,6 +141,7 @@ module lane_angle (
       busy <= 1'b0;
       done <= 1'b0;
       normal_shift <= '0;
+      scaled_part <= '0;
       zero <= 1'b0;
       left_half <= 1'b0;
       digit_i <= '0;
@@ -180,12 +182,17 @@ module lane_angle (
         digit_q <= digits_q[2:0];
       end
 
-      // Fold the scaled vector into the right half-plane
-      if (busy && step == 6'd1) begin
+      // Register each scaled part, then fold the vector into the right half-plane
+      // The scaling and the fold take a clock each, because the record's operands come through the lane's channel
+      // select.
+      if (busy && (step == 6'd1 || step == 6'd2)) begin
+        scaled_part <= scaled[30:0];
+      end
+      if (busy && step == 6'd2) begin
         x <= folded;
         z <= left_half ? HALF_TURN : '0;
       end
-      if (busy && step == 6'd2) begin
+      if (busy && step == 6'd3) begin
         y <= folded;
         rotation <= '0;
       end
