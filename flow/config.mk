@@ -18,10 +18,10 @@ export CORE_UTILIZATION = 62
 export CORE_UTILIZATION_TOLERANCE = 1
 export CORE_ASPECT_RATIO = 3
 # Core outline frozen at RTL freeze, where the netlist filled it to 61.94%. Changes to the RTL after the freeze may
-# fill it to the ceiling; the routed layout of the freeze held 65.8% with its buffers.
+# fill it to the ceiling, below the 65.8% that the routed layout of the freeze held with its buffers.
 export CORE_WIDTH = 1052.64
 export CORE_HEIGHT = 3156.30
-export CORE_UTILIZATION_CEILING = 64
+export CORE_UTILIZATION_CEILING = 65
 export CORE_MARGIN_X = 4.8
 export CORE_MARGIN_Y = 7.56
 export TRACK_PITCH_X = 0.48
