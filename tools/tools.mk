@@ -53,8 +53,8 @@ ROUTED_DEF := $(FLOW_DIR)/$(ROUTED_STAGE)/$(DESIGN_NAME).def
 # Rewrite a stamp only when the content of its inputs changes, so that make's dates follow content
 define write_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$PPID
+	@if cmp -s $(1).new.$$PPID $(1); then rm $(1).new.$$PPID; else mv $(1).new.$$PPID $(1); echo "stamp: $(1) changed"; fi
 endef
 
 .PHONY: synth floorplan place placed check-floorplan picture congestion-picture cts clock-report global-route route gds equiv mutant-proof FORCE
