@@ -45,6 +45,7 @@ module event_merge #(
   localparam logic [7:0] ABORT_LAST = 8'd129;
   localparam logic [6:0] SAMPLE_LAST = 7'd127;
   localparam logic [7:0] STALL_LAST = 8'd255;
+  localparam logic [2:0] BUFFER_WORDS = 3'd4;
 
   localparam logic [11:2] ADDR_INSTANCE     = 10'h001;
   localparam logic [11:2] ADDR_POST_TRIGGER = 10'h004;
@@ -59,12 +60,6 @@ module event_merge #(
     INTAKE_DROP,
     INTAKE_DONE
   } intake_state_t;
-
-  typedef enum logic [1:0] {
-    FETCH_IDLE,
-    FETCH_WORD1,
-    FETCH_WAIT
-  } fetch_state_t;
 
   typedef enum logic [1:0] {
     GRANT_NONE,
@@ -89,8 +84,10 @@ module event_merge #(
   // Intake
   intake_state_t intake_state;
   logic          intake_lane;
+  logic          intake_rotate;
   logic          intake_write;
   logic          record_queued;
+  logic          record_written;
   logic [63:0]   record_beat0;
   logic [63:0]   record_beat1;
   logic [2:0]    record_channel;
@@ -100,8 +97,8 @@ module event_merge #(
   // Queue
   logic [7:0]    queue_count;
   logic [6:0]    write_record;
-  logic [6:0]    read_record;
-  fetch_state_t  fetch_state;
+  logic [7:0]    read_word;
+  logic [8:0]    unread_words;
   logic          fetch_read;
   logic          port_enable;
   logic          port_write;
@@ -112,19 +109,35 @@ module event_merge #(
   logic [31:0]   read_lo;
   logic [31:0]   read_hi;
   logic          data_valid;
-  logic          data_word;
   logic          capture_valid;
-  logic          capture_word;
 
-  // Head record
-  logic          head_valid;
-  logic [63:0]   head_beat0;
-  logic [63:0]   head_beat1;
+  // Head buffer
+  logic [63:0]   buffer_word [4];
+  logic [1:0]    buffer_read;
+  logic [1:0]    buffer_write;
+  logic [2:0]    buffer_count;
+  logic [2:0]    buffer_used;
+  logic          word_taken;
+  logic [1:0]    buffer_pop;
+  logic [1:0]    buffer_read_next;
+  logic [63:0]   head_word;
+  logic [63:0]   next_word;
   logic          head_snapshot;
   logic [2:0]    head_channel;
+  logic          head_known;
   logic          head_pop;
   logic [7:0]    frozen_all;
   logic          local_ready;
+  logic          local_pending;
+  logic          west_turn;
+  logic          local_start;
+  logic          local_granted;
+
+  // Snapshot records waiting for their freeze
+  logic [CHANNELS-1:0] snapshot_queued;
+  logic [3:0]    waiting_count;
+  logic          rotate_request;
+  logic          rotating;
 
   // Local packet
   local_phase_t  local_phase;
@@ -132,6 +145,7 @@ module event_merge #(
   logic [63:0]   local_data;
   logic          local_last;
   logic          local_transfer;
+  logic          local_snapshot;
   logic [6:0]    sample_count;
   logic          sample_end;
   logic          pack_valid;
@@ -237,7 +251,9 @@ module event_merge #(
   assign record_channel  = record_beat0[51:49];
   assign record_snapshot = record_beat0[48];
   assign intake_write    = intake_state == INTAKE_WORD0 || intake_state == INTAKE_WORD1;
-  assign record_queued   = intake_state == INTAKE_WORD1;
+  assign record_written  = intake_state == INTAKE_WORD1;
+  assign record_queued   = record_written && !intake_rotate;
+  assign rotating        = intake_rotate && intake_write;
 
   // Order the lanes by arrival, lane 0 first on a tie
   // A lane may present its next record in the cycle after a transfer, so
@@ -256,25 +272,30 @@ module event_merge #(
     end
   end
 
-  // Take one record at a time
+  // Take one record at a time, lane records ahead of a rotated one
   // The lane holds both beats until ready, so the two queue words are taken
-  // straight from its ports.
+  // straight from its ports. A rotated record comes from the head buffer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      intake_state <= INTAKE_IDLE;
-      intake_lane  <= 1'b0;
-      lane_ready   <= '0;
+      intake_state  <= INTAKE_IDLE;
+      intake_lane   <= 1'b0;
+      intake_rotate <= 1'b0;
+      lane_ready    <= '0;
     end else begin
       lane_ready <= '0;
       case (intake_state)
         INTAKE_IDLE: begin
           if (lane_valid != 2'b00) begin
-            intake_lane <= lane_valid[1] && (!lane_valid[0] || lane1_older);
+            intake_lane   <= lane_valid[1] && (!lane_valid[0] || lane1_older);
+            intake_rotate <= 1'b0;
             if (queue_count == QUEUE_RECORDS) begin
               intake_state <= INTAKE_DROP;
             end else begin
               intake_state <= INTAKE_WORD0;
             end
+          end else if (rotate_request) begin
+            intake_rotate <= 1'b1;
+            intake_state  <= INTAKE_WORD0;
           end
         end
         INTAKE_WORD0: begin
@@ -282,7 +303,7 @@ module event_merge #(
         end
         INTAKE_WORD1, INTAKE_DROP: begin
           intake_state <= INTAKE_DONE;
-          lane_ready[intake_lane] <= 1'b1;
+          lane_ready[intake_lane] <= !intake_rotate;
         end
         default: begin
           intake_state <= INTAKE_IDLE;
@@ -336,48 +357,38 @@ module event_merge #(
     end
   end
 
-  // Advance the record pointers
+  // Advance the queue pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_record <= '0;
-      read_record  <= '0;
+      read_word    <= '0;
     end else begin
-      if (record_queued) begin
+      if (record_written) begin
         write_record <= write_record + 7'd1;
       end
-      if (fetch_state == FETCH_WORD1 && !intake_write) begin
-        read_record <= read_record + 7'd1;
+      if (fetch_read) begin
+        read_word <= read_word + 8'd1;
       end
     end
   end
 
-  // Fetch the head record when the head is empty
-  assign fetch_read = (fetch_state == FETCH_IDLE && !head_valid && queue_count != 8'd0)
-                   || fetch_state == FETCH_WORD1;
-
+  // Count words written but not yet read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_state <= FETCH_IDLE;
-    end else begin
-      case (fetch_state)
-        FETCH_IDLE: begin
-          if (fetch_read && !intake_write) begin
-            fetch_state <= FETCH_WORD1;
-          end
-        end
-        FETCH_WORD1: begin
-          if (!intake_write) begin
-            fetch_state <= FETCH_WAIT;
-          end
-        end
-        default: begin
-          if (capture_valid && capture_word) begin
-            fetch_state <= FETCH_IDLE;
-          end
-        end
-      endcase
+      unread_words <= '0;
+    end else if (record_written) begin
+      unread_words <= unread_words + 9'd2;
+    end else if (fetch_read) begin
+      unread_words <= unread_words - 9'd1;
     end
   end
+
+  // Read ahead while the head buffer has room for every word in flight
+  // A word that leaves the buffer in this cycle frees its place at once, so
+  // four places keep one read in every clock while beats leave back to back.
+  assign buffer_used = buffer_count + 3'(port_enable && !port_write) + 3'(data_valid) + 3'(capture_valid);
+  assign fetch_read  = unread_words != 9'd0 && !intake_write
+                    && (buffer_used != BUFFER_WORDS || buffer_pop != 2'd0);
 
   // Register the queue port, writes before reads
   // The queue is single-port, so a head fetch that meets a record write
@@ -392,14 +403,18 @@ module event_merge #(
       port_enable <= intake_write || fetch_read;
       port_write  <= intake_write;
       if (intake_write) begin
-        port_address <= {write_record, record_queued};
-        if (record_queued) begin
+        port_address <= {write_record, record_written};
+        if (intake_rotate && record_written) begin
+          port_data <= next_word;
+        end else if (intake_rotate) begin
+          port_data <= head_word;
+        end else if (record_written) begin
           port_data <= record_beat1;
         end else begin
           port_data <= {record_beat0[63:56], instance_id, record_beat0[51:0]};
         end
       end else if (fetch_read) begin
-        port_address <= {read_record, fetch_state == FETCH_WORD1};
+        port_address <= read_word;
       end
     end
   end
@@ -440,38 +455,67 @@ module event_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_valid    <= 1'b0;
-      data_word     <= 1'b0;
       capture_valid <= 1'b0;
-      capture_word  <= 1'b0;
     end else begin
       data_valid    <= port_enable && !port_write;
-      data_word     <= port_address[0];
       capture_valid <= data_valid;
-      capture_word  <= data_word;
     end
   end
 
-  // Load the head record
+  // Fill the head buffer in queue order
+  // Records are read whole and in order, so even places hold beat 0 and odd
+  // places beat 1, and the head word at a packet boundary is a beat 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_beat0 <= '0;
-      head_beat1 <= '0;
-    end else begin
-      if (capture_valid && !capture_word) begin
-        head_beat0 <= {read_hi, read_lo};
+      for (int w = 0; w < 4; w++) begin
+        buffer_word[w] <= '0;
       end
-      if (capture_valid && capture_word) begin
-        head_beat1 <= {read_hi, read_lo};
-        head_valid <= 1'b1;
-      end else if (head_pop) begin
-        head_valid <= 1'b0;
-      end
+      buffer_write <= '0;
+    end else if (capture_valid) begin
+      buffer_word[buffer_write] <= {read_hi, read_lo};
+      buffer_write <= buffer_write + 2'd1;
     end
   end
 
-  assign head_snapshot = head_beat0[48];
-  assign head_channel  = head_beat0[51:49];
+  // Take words from the head buffer
+  // A record beat is valid whenever the buffer holds a word, so the pop is
+  // formed without the snapshot handshake to keep it off the credit path.
+  assign word_taken = local_granted && local_phase != LOCAL_SAMPLES
+                   && arbiter_ready && buffer_count != 3'd0;
+  assign buffer_pop = word_taken                  ? 2'd1
+                    : rotating && record_written ? 2'd2
+                    :                              2'd0;
+
+  assign buffer_read_next = buffer_read + buffer_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_read  <= '0;
+      buffer_count <= '0;
+    end else begin
+      buffer_read  <= buffer_read_next;
+      buffer_count <= buffer_count + 3'(capture_valid) - 3'(buffer_pop);
+    end
+  end
+
+  assign head_word = buffer_word[buffer_read];
+  assign next_word = buffer_word[buffer_read + 2'd1];
+
+  // Register the flags of the next head word
+  // The grant and the read-ahead credit depend on these bits in the same
+  // cycle, so they come from flops rather than through the buffer multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_snapshot <= 1'b0;
+      head_channel  <= '0;
+    end else if (capture_valid && buffer_write == buffer_read_next) begin
+      head_snapshot <= read_hi[16];
+      head_channel  <= read_hi[19:17];
+    end else begin
+      head_snapshot <= buffer_word[buffer_read_next][48];
+      head_channel  <= buffer_word[buffer_read_next][51:49];
+    end
+  end
 
   // Register the frozen flags from the history
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,17 +526,59 @@ module event_merge #(
     end
   end
 
-  assign local_ready = head_valid && (!head_snapshot || frozen_all[head_channel]);
+  // Judge the head record once it is in the buffer
+  assign head_known    = buffer_count != 3'd0 && !rotating;
+  assign local_ready   = head_known && (!head_snapshot || frozen_all[head_channel]);
+  assign local_pending = queue_count != 8'd0 && !head_known;
+
+  // Mark the channels whose snapshot record is queued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_queued <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (record_queued && record_snapshot && record_channel == 3'(c)) begin
+          snapshot_queued[c] <= 1'b1;
+        end else if (head_pop && local_snapshot && snap_channel == 3'(c)) begin
+          snapshot_queued[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Count the queued snapshot records that still wait for their freeze
+  always_comb begin
+    waiting_count = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      waiting_count = waiting_count + 4'(snapshot_queued[c] && !frozen_all[c]);
+    end
+  end
+
+  // Move a waiting snapshot record to the tail while a ready record is queued
+  // The record keeps its place in the count, so no new record can take it,
+  // and a queue of waiting snapshot records alone is never rotated.
+  assign rotate_request = grant != GRANT_LOCAL && buffer_count >= 3'd2
+                       && head_snapshot && !frozen_all[head_channel]
+                       && queue_count > 8'(waiting_count);
 
   // Decide at a packet boundary
+  // At the local packet's turn the arbiter waits while the head record is
+  // still being read or rotated, so a read that meets a queue write never
+  // hands the turn to a west packet.
+  assign west_turn     = west_valid && west_count < instance_id;
+  assign local_start   = grant == GRANT_NONE && !abort_pending && !west_turn && local_ready;
+  assign local_granted = grant == GRANT_LOCAL || local_start;
+
   always_comb begin
     grant_now = grant;
     if (grant == GRANT_NONE) begin
       if (abort_pending) begin
         grant_now = GRANT_ABORT;
-      end else if (local_ready && (!west_valid || west_count >= instance_id)) begin
+      end else if (west_turn) begin
+        grant_now = GRANT_WEST;
+      end else if (local_ready) begin
         grant_now = GRANT_LOCAL;
-      end else if (west_valid) begin
+      end else if (west_valid && !local_pending) begin
         grant_now = GRANT_WEST;
       end
     end
@@ -502,14 +588,14 @@ module event_merge #(
   always_comb begin
     case (local_phase)
       LOCAL_BEAT0: begin
-        local_valid = 1'b1;
-        local_data  = head_beat0;
+        local_valid = buffer_count != 3'd0;
+        local_data  = head_word;
         local_last  = 1'b0;
       end
       LOCAL_BEAT1: begin
-        local_valid = 1'b1;
-        local_data  = head_beat1;
-        local_last  = !head_snapshot;
+        local_valid = buffer_count != 3'd0;
+        local_data  = head_word;
+        local_last  = !local_snapshot;
       end
       default: begin
         local_valid = pack_valid && snap_valid;
@@ -546,7 +632,7 @@ module event_merge #(
   assign arbiter_transfer = arbiter_valid && arbiter_ready;
   assign packet_end       = arbiter_transfer && arbiter_last;
   assign local_transfer   = arbiter_transfer && grant_now == GRANT_LOCAL;
-  assign head_pop         = local_transfer && local_phase == LOCAL_BEAT1;
+  assign head_pop         = word_taken && local_phase == LOCAL_BEAT1;
   assign sample_end       = local_transfer && local_phase == LOCAL_SAMPLES && local_last;
 
   // Hold the grant until the packet ends
@@ -638,7 +724,7 @@ module event_merge #(
           local_phase <= LOCAL_BEAT1;
         end
         LOCAL_BEAT1: begin
-          if (head_snapshot) begin
+          if (local_snapshot) begin
             local_phase <= LOCAL_SAMPLES;
           end else begin
             local_phase <= LOCAL_BEAT0;
@@ -657,10 +743,14 @@ module event_merge #(
   // Request the snapshot when its packet is granted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_start   <= 1'b0;
-      snap_channel <= '0;
+      snap_start     <= 1'b0;
+      snap_channel   <= '0;
+      local_snapshot <= 1'b0;
     end else begin
       snap_start <= grant == GRANT_NONE && grant_now == GRANT_LOCAL && head_snapshot;
+      if (grant == GRANT_NONE && grant_now == GRANT_LOCAL) begin
+        local_snapshot <= head_snapshot;
+      end
       if (grant == GRANT_NONE && grant_now == GRANT_LOCAL && head_snapshot) begin
         snap_channel <= head_channel;
       end
