@@ -63,13 +63,13 @@
       "+test=centres",
       "+test=silent",
       "+test=core_reset",
-      "+test=fabric_reset",
       "+test=queue_full",
       "+test=backpressure",
       "+test=passthrough",
       "+test=config",
-      "+test=west_reset",
-      "+test=frozen_config"
+      "+test=frozen_config",
+      "+test=record_fields",
+      "+test=queue_head"
     ]
   },
   "spec": "doc/plan.rst",

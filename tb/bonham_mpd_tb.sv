@@ -26,6 +26,7 @@ module bonham_mpd_tb;
   localparam int MAX_FRAMES = 8192;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int RESET_SETTLE_CYCLES = 4;
+  localparam int STREAM_WRITE_SETTLE = 150;
 
   // Ports
   logic        core_clk;
@@ -274,6 +275,7 @@ module bonham_mpd_tb;
   longint last_accept_cycle = -1;
   int late_beats = 0;
   longint ingress_credit_waits = 0;
+  int stim_hold = 1 << 30;
 
   // Frame timing seen at the ingress
   logic [47:0] frame_ts [MAX_FRAMES];
@@ -313,7 +315,7 @@ module bonham_mpd_tb;
 
   task automatic ingress_drive(longint c);
     if (in_present == -1) begin
-      if (stim_active && stim_next < stim_count && stim_base + stim_cycle[stim_next] <= c) begin
+      if (stim_active && stim_next < stim_count && stim_next < stim_hold && stim_base + stim_cycle[stim_next] <= c) begin
         in_present = stim_next;
         stim_next++;
       end else if (ingress_filler) begin
@@ -1314,15 +1316,81 @@ module bonham_mpd_tb;
       fail($sformatf("case %s: meta gives %0d beats, ingress.hex holds %0d", name, case_meta[1], case_beat_count));
       ok = 0;
     end
-    $display("[%0d] case %s: %0d register writes, %0d ingress beats, %0d expected beats, TS_BASE %h, %s order",
-             cycle, name, case_config_count, case_beat_count, case_expected_count, case_ts_base,
+    $display("[%0d] case %s: %0d register writes (%0d within the stream), %0d ingress beats, %0d expected beats, TS_BASE %h, %s order",
+             cycle, name, case_config_count, case_stream_writes(), case_beat_count, case_expected_count, case_ts_base,
              case_any_order ? "any" : "fixed");
   endtask
 
-  // Write the case's registers, repeating none: an error here is a failure
+  // Write the case's registers before the stream, repeating none: an error here is a failure
   task automatic write_case_config();
     for (int i = 0; i < case_config_count; i++)
-      reg_write(case_config[i][43:32], case_config[i][31:0]);
+      if (case_config[i][63:44] == 0)
+        reg_write(case_config[i][43:32], case_config[i][31:0]);
+  endtask
+
+  function automatic int case_stream_writes();
+    int n;
+    n = 0;
+    for (int i = 0; i < case_config_count; i++)
+      if (case_config[i][63:44] != 0)
+        n++;
+    return n;
+  endfunction
+
+  // Make the case's writes that fall within the stream, each before its beat.
+  // The ingress stops before that beat, and the write starts once the samples
+  // ahead of it have passed the lanes. The beat follows the write's response,
+  // and later beats keep their spacing, so every record marked after the stop
+  // moves by the length of the stop.
+  task automatic case_writes_in_stream();
+    int i;
+    int beat;
+    int frame;
+    longint shift;
+    logic [47:0] moved_from;
+    i = 0;
+    while (i < case_config_count) begin
+      beat = int'(case_config[i][63:44]);
+      if (beat == 0) begin
+        i++;
+        continue;
+      end
+      if (beat >= stim_count) begin
+        fail($sformatf("case write %0d comes before beat %0d, after the last beat", i, beat));
+        return;
+      end
+
+      // Stop before the beat
+      stim_hold = beat;
+      while (stim_next < beat || in_present != -1)
+        @(posedge core_clk);
+      wait_cycles(STREAM_WRITE_SETTLE);
+
+      // Write every entry of that beat
+      while (i < case_config_count && int'(case_config[i][63:44]) == beat) begin
+        reg_write(case_config[i][43:32], case_config[i][31:0]);
+        $display("[%0d] wrote %h = %h before beat %0d", cycle, case_config[i][43:32], case_config[i][31:0], beat);
+        i++;
+      end
+
+      // Move the rest of the stream and the records marked after the stop
+      shift = cycle + 2 - (stim_base + stim_cycle[beat]);
+      if (shift > 0) begin
+        frame = (beat + BEATS_PER_FRAME - 1) / BEATS_PER_FRAME;
+        if (frame * BEATS_PER_FRAME < stim_count) begin
+          moved_from = ts_of_cycle(stim_base + stim_cycle[frame * BEATS_PER_FRAME]);
+          foreach (local_expect[j])
+            if (local_expect[j].beat[0][63:56] == RECORD_MARKER &&
+                $signed(local_expect[j].beat[0][47:0] - 48'(local_expect[j].beat[0][55:52]) - moved_from) >= 0)
+              local_expect[j].beat[0][47:0] = local_expect[j].beat[0][47:0] + 48'(shift);
+        end
+        stim_base += shift;
+        progress($sformatf("ingress resumed at beat %0d, %0d cycles after its own cycle", beat, shift));
+      end else begin
+        progress($sformatf("ingress resumed at beat %0d in its own cycle", beat));
+      end
+      stim_hold = 1 << 30;
+    end
   endtask
 
   // Queue the case's ingress beats from a given core cycle
@@ -1338,6 +1406,7 @@ module bonham_mpd_tb;
     end
     check_rate();
     stim_next = 0;
+    stim_hold = 1 << 30;
     stim_base = start_cycle;
     stim_active = 1;
   endfunction
@@ -1401,6 +1470,8 @@ module bonham_mpd_tb;
   int tone_drift [CHANNELS];
   real tone_phase [CHANNELS];
   int gen_frames;
+  int pause_beat = -1;
+  longint pause_cycles = 0;
   int gen_samples_i [];
   int gen_samples_q [];
   int channel_i [];
@@ -1490,12 +1561,18 @@ module bonham_mpd_tb;
     end
     stim_strict = 1;
     stim_next = 0;
+    stim_hold = 1 << 30;
     stim_base = start_cycle;
     stim_active = 1;
   endfunction
 
+  // A pause of the source delays every beat from pause_beat on
   function automatic longint generated_offset(int beat);
-    return longint'((beat / CHANNELS) * 15 + (beat % CHANNELS) * BEAT_SPACING);
+    longint offset;
+    offset = longint'((beat / CHANNELS) * 15 + (beat % CHANNELS) * BEAT_SPACING);
+    if (pause_beat >= 0 && beat >= pause_beat)
+      offset += pause_cycles;
+    return offset;
   endfunction
 
   function automatic longint generated_beat_cycle(int beat);
@@ -2000,7 +2077,10 @@ module bonham_mpd_tb;
     expect_case_packets(offset);
     schedule_case_ingress(start);
     progress($sformatf("case %s started", name));
-    wait_stimulus_done(longint'(case_ingress[case_beat_count - 1][95:64]) + 100000);
+    fork
+      case_writes_in_stream();
+      wait_stimulus_done(longint'(case_ingress[case_beat_count - 1][95:64]) + 100000);
+    join
     drain(3000, 200000);
     progress($sformatf("case %s done", name));
   endtask
@@ -3081,10 +3161,319 @@ module bonham_mpd_tb;
     final_checks(1);
   endtask
 
+  // Cases whose records carry a timing mark long before the firing sample,
+  // and the CFO and metric of weak and of strongly rising signals
+  task automatic run_record_fields();
+    string names [3];
+    names[0] = "late_mark";
+    names[1] = "weak_signal";
+    names[2] = "strong_step";
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0)
+        core_reset_between_cases();
+      run_case(names[i]);
+      if (i == 0)
+        check(case_stream_writes() > 0, "case late_mark has no register write within the stream");
+      check_event_counts($sformatf("after case %s", names[i]));
+      final_checks(1);
+      local_expect.delete();
+    end
+  endtask
+
+  // Local packet readiness at the head of the queue: the arbiter's share at
+  // INSTANCE 1, 2 and 0, then records queued behind a snapshot record that
+  // waits for samples
+  task automatic run_queue_head();
+    int instances [3];
+    instances = '{1, 2, 0};
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0)
+        core_reset_between_cases();
+      arbiter_share(instances[i]);
+    end
+    core_reset_between_cases();
+    snapshot_wait();
+  endtask
+
+  // Queue records while chain_out is held, then release it against
+  // back-to-back two-beat west packets. Local packets that the arbiter took
+  // before the first west beat arrived lead the sequence; from there to the
+  // last queued record every local packet follows exactly INSTANCE west ones.
+  task automatic arbiter_share(int instance_id);
+    localparam int BURST_FRAMES = 56;
+    localparam int LEADING_LIMIT = 3;
+    int total;
+    int bursts;
+    int mark;
+    int locals;
+    int leading;
+    string seen;
+    string wanted;
+    logic [31:0] data;
+    longint start;
+
+    // Bursts on every channel, each firing once a burst without a snapshot
+    tone_setup(8, 8'h00, 4'(instance_id));
+    reg_write(REG_HOLDOFF, 32'd40);
+    for (int k = 0; k < CHANNELS; k++) begin
+      tone_amplitude[k] = 900 + 40 * k;
+      tone_extra[k] = 0;
+      tone_offset_frames[k] = 0;
+    end
+    tone_on_frames = 40;
+    tone_period_frames = BURST_FRAMES;
+    bursts = (24 + CHANNELS - 1) / CHANNELS + 1;
+    generate_tones(BURST_FRAMES * bursts + 40);
+    channelize();
+    start = cycle + 20;
+    match_mode = MATCH_SET;
+    change_frame.delete();
+    expect_generated(start, 1);
+    total = local_expect.size();
+    check(total >= 22, $sformatf("bench stimulus: %0d records cannot queue 20", total));
+
+    // Hold chain_out while the records queue
+    out_mode = OUT_STALL;
+    schedule_generated(start);
+    wait_stimulus_done(40000);
+    wait_cycles(400);
+    reg_read(REG_QUEUE_STATUS, data);
+    $display("[%0d] INSTANCE %0d: QUEUE_STATUS %0d with chain_out held, %0d records expected", cycle, instance_id,
+             data, total);
+    check(data >= 20 && data <= total, $sformatf("QUEUE_STATUS %0d with chain_out held, expected 20 to %0d", data,
+                                                 total));
+
+    // Release chain_out against west packets in every cycle
+    mark = source_sequence.len();
+    for (int i = 0; i < total * instance_id + 6; i++)
+      west_send(make_west_packet(2, 0, 0));
+    out_mode = OUT_READY;
+    while ((local_expect.size() > 0 || west_expect.size() > 0) && cycle < start + 100000)
+      @(posedge core_clk);
+    drain(300, 5000);
+
+    // Compare the grants up to the last queued record
+    seen = "";
+    locals = 0;
+    for (int i = mark; i < source_sequence.len() && locals < total; i++) begin
+      seen = {seen, source_sequence.substr(i, i)};
+      if (source_sequence[i] == "L")
+        locals++;
+    end
+    leading = 0;
+    while (leading < seen.len() && seen[leading] == "L")
+      leading++;
+    wanted = "";
+    for (int i = 0; i < leading; i++)
+      wanted = {wanted, "L"};
+    for (int i = leading; i < total; i++) begin
+      for (int w = 0; w < instance_id; w++)
+        wanted = {wanted, "W"};
+      wanted = {wanted, "L"};
+    end
+    $display("[%0d] INSTANCE %0d: grants after the release %s", cycle, instance_id, seen);
+    check(locals == total, $sformatf("INSTANCE %0d: %0d of %0d local packets seen", instance_id, locals, total));
+    check(seen == wanted, $sformatf("INSTANCE %0d: grants %s, expected %s", instance_id, seen, wanted));
+    if (instance_id > 0)
+      check(leading <= LEADING_LIMIT, $sformatf("INSTANCE %0d: %0d local packets before the first west packet",
+                                                instance_id, leading));
+    check_event_counts($sformatf("after the grants at INSTANCE %0d", instance_id));
+    final_checks(1);
+  endtask
+
+  // Channel 0 takes a snapshot with POST_TRIGGER 255 and the others fire
+  // behind it without one. The source stops 100 frames after channel 0
+  // fires, so its record waits for samples that come only after the pause,
+  // and the records queued behind it must leave within the bound meanwhile.
+  task automatic snapshot_wait();
+    localparam int PAUSE_CYCLES = 4500;
+    localparam int PAUSE_AFTER_FIRE = 100;
+    localparam int HOLD_BOUND = 2000;
+    int fire;
+    longint start;
+    longint stopped;
+
+    tone_setup(8, 8'h01, 4'd3);
+    reg_write(REG_POST_TRIGGER, 32'd255);
+    for (int k = 0; k < CHANNELS; k++) begin
+      tone_amplitude[k] = 1000 + 30 * k;
+      tone_extra[k] = 0;
+      tone_offset_frames[k] = (k == 0) ? 0 : 60 + 5 * k;
+    end
+    tone_on_frames = 1 << 20;
+    tone_period_frames = 1 << 20;
+
+    // Find channel 0's firing frame, then end the input before it could fire again
+    generate_tones(600);
+    channelize();
+    pause_beat = -1;
+    change_frame.delete();
+    expect_generated(cycle, 0);
+    fire = predicted_first_fire[0];
+    for (int k = 1; k < CHANNELS; k++)
+      check(predicted_first_fire[k] > fire && predicted_first_fire[k] < fire + PAUSE_AFTER_FIRE,
+            $sformatf("bench stimulus: channel %0d fires in frame %0d, channel 0 in %0d", k,
+                      predicted_first_fire[k], fire));
+    generate_tones(fire + 285);
+    channelize();
+    pause_beat = (fire + PAUSE_AFTER_FIRE) * BEATS_PER_FRAME;
+    pause_cycles = PAUSE_CYCLES;
+    start = cycle + 20;
+    match_mode = MATCH_SET;
+    expect_generated(start, 1);
+    for (int k = 0; k < CHANNELS; k++)
+      check(predicted_events[k] == 1, $sformatf("bench stimulus: channel %0d fires %0d times, expected once", k,
+                                                predicted_events[k]));
+    check(local_expect.size() == CHANNELS, $sformatf("bench stimulus: %0d records expected", local_expect.size()));
+    schedule_generated(start);
+
+    // Stop the source after the frame and wait out the bound
+    while (stim_next < pause_beat || in_present != -1)
+      @(posedge core_clk);
+    stopped = cycle;
+    progress($sformatf("source stopped %0d frames after channel 0 fired", PAUSE_AFTER_FIRE));
+    while (cycle < stopped + HOLD_BOUND)
+      @(posedge core_clk);
+    for (int k = 1; k < CHANNELS; k++)
+      check(rx_by_channel[k] == 1,
+            $sformatf("channel %0d: %0d records out %0d clocks after the source stopped, expected 1", k,
+                      rx_by_channel[k], HOLD_BOUND));
+    check(rx_by_channel[0] == 0, "channel 0 snapshot record left before its post-trigger samples");
+    progress($sformatf("%0d clocks after the source stopped", HOLD_BOUND));
+
+    // Resume; channel 0 freezes and sends its snapshot
+    wait_stimulus_done(40000);
+    drain(1500, 20000);
+    pause_beat = -1;
+    check(rx_by_channel[0] == 1, "channel 0 snapshot record never left");
+    check_event_counts("after the pause");
+    final_checks(1);
+  endtask
+
+  // Register bridge at a fabric reset that meets the core side's capture
+  // edge. A probe that only this run compiles beside the bench forces the
+  // bridge's fabric reset just before that edge, and in each trial gives
+  // some of the core-side flops that sample the request word the value that
+  // the word before the clear would give them, as unequal input cones in a
+  // netlist can. The write goes to COEFF[5]; torn to word address 0x005 and
+  // its low half of data, it would land in HOLDOFF.
+  localparam logic [11:0] TORN_ADDRESS = REG_COEFF + 12'h14;
+  localparam logic [31:0] TORN_DATA = 32'h1234_5678;
+  bit bridge_probe_attached = 0;
+  int bridge_trials = 0;
+  string bridge_trial_name [8];
+  bit bridge_armed = 0;
+  int bridge_trial = 0;
+  bit bridge_placed = 0;
+  logic [11:0] bridge_addresses [$];
+
+  task automatic run_bridge_capture();
+    check(bridge_probe_attached, "bridge run without the bridge probe, which is compiled beside the bench");
+    if (!bridge_probe_attached)
+      return;
+    check(bridge_trials > 0, "the bridge probe offers no trial");
+    bridge_settings();
+    for (int t = 0; t < bridge_trials; t++)
+      bridge_capture_trial(t);
+  endtask
+
+  // Give every writable register a value of its own
+  task automatic bridge_settings();
+    bridge_addresses.delete();
+    bridge_setting(REG_INSTANCE, 32'h6);
+    bridge_setting(REG_ENABLE, 32'h5 & CHANNEL_MASK);
+    bridge_setting(REG_SNAPSHOT_ENABLE, 32'hA & CHANNEL_MASK);
+    bridge_setting(REG_POST_TRIGGER, 32'h21);
+    bridge_setting(REG_HOLDOFF, 32'h3C);
+    for (int k = 0; k < CHANNELS; k++) begin
+      bridge_setting(REG_THRESHOLD + 12'(4 * k), 32'(8'h30 + k));
+      bridge_setting(REG_PLATEAU_LEN + 12'(4 * k), 32'(8'h10 + k));
+      bridge_setting(REG_POWER_MIN + 12'(4 * k), 32'(16'h0100 + k));
+    end
+    for (int i = 0; i < 64; i++)
+      bridge_setting(REG_COEFF + 12'(4 * i), 32'(coefficient_pattern(i)));
+    progress($sformatf("%0d registers set", bridge_addresses.size()));
+  endtask
+
+  task automatic bridge_setting(logic [11:0] address, logic [31:0] data);
+    reg_write(address, data);
+    bridge_addresses.push_back(address);
+  endtask
+
+  task automatic bridge_capture_trial(int trial);
+    logic [31:0] data;
+    logic [31:0] intended;
+    int status;
+    longint start;
+    int changed;
+
+    // Write with the fabric reset falling as the core side takes the request
+    progress($sformatf("trial %0d, %s", trial, bridge_trial_name[trial]));
+    bridge_trial = trial;
+    bridge_placed = 0;
+    bridge_armed = 1;
+    fork
+      ahb_transfer(1, TORN_ADDRESS, TORN_DATA, 3'd2, data, status);
+      begin
+        wait (ahb_data_phase == 1);
+        @(posedge hclk);
+        #1.0;
+        hresetn = 0;
+        fabric_reset_window = 1;
+        fabric_reset_fall_hcycle = hcycle;
+        $display("[%0d] hresetn asserted", cycle);
+        start = hcycle;
+        while (bridge_armed && hcycle < start + 20)
+          @(posedge hclk);
+        check(!bridge_armed, "the probe never saw the request");
+        bridge_armed = 0;
+        #(100.0);
+        hresetn = 1;
+        fabric_reset_rise_hcycle = hcycle;
+        $display("[%0d] hresetn released", cycle);
+      end
+    join
+    check(bridge_placed, $sformatf("trial %0d: the core side was not about to take the request when the reset fell",
+                                   trial));
+    check(status == AHB_ABANDONED, $sformatf("trial %0d: the write completed across the fabric reset", trial));
+    wait_hcycles(10);
+    fabric_reset_window = 0;
+
+    // The next access completes
+    ahb_transfer(0, REG_ID, 32'h0, 3'd2, data, status);
+    if (status != AHB_OKAY || data !== ID_VALUE) begin
+      fail($sformatf("trial %0d, %s: the access after the fabric reset ended with %s, data %h", trial,
+                     bridge_trial_name[trial], status == AHB_OKAY ? "OKAY" : status == AHB_ERROR ? "ERROR" : "no response",
+                     data));
+      core_reset_between_cases();
+      bridge_settings();
+      return;
+    end
+
+    // No register took a torn or unintended write
+    changed = 0;
+    intended = readback_value(TORN_ADDRESS, TORN_DATA);
+    foreach (bridge_addresses[i]) begin
+      reg_read(bridge_addresses[i], data);
+      if (bridge_addresses[i] == TORN_ADDRESS && data === intended) begin
+        $display("[%0d] trial %0d: the write in flight took effect", cycle, trial);
+      end else if (data !== readback_value(bridge_addresses[i], shadow[bridge_addresses[i]])) begin
+        changed++;
+        fail($sformatf("trial %0d, %s: register %h reads %h, written %h", trial, bridge_trial_name[trial],
+                       bridge_addresses[i], data, shadow[bridge_addresses[i]]));
+        reg_write(bridge_addresses[i], shadow[bridge_addresses[i]]);
+      end
+    end
+    if (changed == 0)
+      $display("[%0d] trial %0d: the bus completed the next access and no register took a torn write", cycle, trial);
+    reg_write(TORN_ADDRESS, shadow[TORN_ADDRESS]);
+  endtask
+
   // A west packet cut short by an upstream reset
   task automatic run_west_reset();
     west_packet w;
     longint start;
+    longint locals_before;
     int first;
     // Two channels without snapshot, then two with; at 8 channels they straddle the lanes
     first = (CHANNELS == 4) ? 0 : 2;
@@ -3107,6 +3496,7 @@ module bonham_mpd_tb;
       steady_expectations(k, 100, 8, 64);
     end
     schedule_generated(start);
+    locals_before = rx_local_count;
     west_send(make_west_packet(2, 3, 0));
 
     // Cut a west packet before the first records fire
@@ -3123,7 +3513,7 @@ module bonham_mpd_tb;
     while (cycle < generated_beat_cycle(BEATS_PER_FRAME * 120))
       @(posedge core_clk);
     reg_write(REG_ENABLE, 32'h00);
-    while (rx_local_count == 0 && cycle < start + 6000)
+    while (rx_local_count == locals_before && cycle < start + 6000)
       @(posedge core_clk);
     check(cut_abort_count == 1, "cut west packet not closed by an abort packet");
     check(packet_after_cut() == "L", $sformatf("local packet does not follow the abort (sequence %s)", source_sequence));
@@ -3380,14 +3770,25 @@ module bonham_mpd_tb;
     release_initial_resets();
     case (test_name)
       "workload": run_workload();
-      "all_channels": run_all_channels();
+      "all_channels": begin
+        run_all_channels();
+        core_reset_between_cases();
+        run_fabric_reset();
+      end
+      "record_fields": run_record_fields();
+      "queue_head": run_queue_head();
+      "bridge_capture": run_bridge_capture();
       "centres": run_centres();
       "silent": run_silent();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "queue_full": run_queue_full();
       "backpressure": run_backpressure();
-      "passthrough": run_passthrough();
+      "passthrough": begin
+        run_passthrough();
+        core_reset_between_cases();
+        run_west_reset();
+      end
       "config": run_config();
       "west_reset": run_west_reset();
       "frozen_config": run_frozen_config();
