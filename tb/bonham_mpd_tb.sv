@@ -1832,7 +1832,7 @@ module bonham_mpd_tb;
           boundary_fires++;
         if (first_fire < 0)
           first_fire = n;
-        d = n - peak_n;
+        d = (n - peak_n < 32767) ? n - peak_n : 32767;
         armed = 0;
         if (model_snapshot[k]) begin
           a = model_post_trigger;
@@ -1848,7 +1848,7 @@ module bonham_mpd_tb;
         if (emit) begin
           p = new;
           p.beat.push_back(record_beat0(instance_value, k, model_snapshot[k], frame_ts_expected(peak_n, ts_base)));
-          p.beat.push_back(record_beat1(cordic_angle(cr_i, cr_q), plateau_metric(cr_i, cr_q, pr), peak, index));
+          p.beat.push_back(record_beat1(cordic_angle(c_i, c_q), record_metric(c_i, c_q, power), peak, index));
           if (model_snapshot[k]) begin
             if (n + a >= gen_frames) begin
               $display("[%0d] note: channel %0d snapshot would end after the stimulus; not expected", cycle, k);
@@ -1914,27 +1914,19 @@ module bonham_mpd_tb;
     longint sample_i;
     longint sample_q;
     longint power;
-    longint pr;
-    longint cr;
-    int s;
     int keep;
     sample_i = channel_i[frame * CHANNELS + k];
     sample_q = channel_q[frame * CHANNELS + k];
     power = 48 * (sample_i * sample_i + sample_q * sample_q);
-    s = bit_length(power) - 18;
-    if (s < 0)
-      s = 0;
-    pr = round_shift(power, s);
-    cr = saturate(round_shift(power, s), 20);
 
-    // The window is constant, so |X| is zero and the mark is the plateau's first visit
+    // C equals P. The window is constant, so |X| is zero and the mark is the plateau's first visit
     keep = 256 - (64 + plateau);
     if (post_trigger > keep)
       keep = post_trigger;
     loose_sample_valid[k] = 1;
     loose_sample[k] = channel_word(k, frame);
     loose_beat1_valid[k] = 1;
-    loose_beat1[k] = record_beat1(cordic_angle(cr, 0), plateau_metric(cr, 0, pr), 0,
+    loose_beat1[k] = record_beat1(cordic_angle(power, 0), record_metric(power, 0, power), 0,
                                   255 - keep - (plateau - 1));
   endfunction
 

@@ -47,9 +47,11 @@ package bonham_tb_pkg;
   localparam int STF_REAL [16] = '{1, -1, -1, 1, 1, 1, -1, -1, 1, 1, -1, -1, 1, -1, -1, 1};
   localparam int STF_IMAG [16] = '{1, 1, -1, -1, 1, -1, -1, 1, 1, -1, -1, 1, 1, 1, -1, -1};
 
-  // CORDIC angles in 2**-20 of a turn
-  localparam longint CORDIC_ANGLE [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+  // CORDIC angles in 2**-28 of a turn
+  localparam longint CORDIC_ANGLE [24] = '{33554432, 19808338, 10466182, 5312797, 2666708, 1334654, 667490,
+                                           333765, 166885, 83443, 41722, 20861, 10430, 5215, 2608, 1304,
                                            652, 326, 163, 81, 41, 20, 10, 5};
+  localparam int CORDIC_SCALE_BITS = 30;
 
   class chain_packet;
     logic [63:0] beat[$];
@@ -101,21 +103,33 @@ package bonham_tb_pkg;
     return n;
   endfunction
 
-  // Angle of (x, y) in 2**-16 of a turn
+  // Angle of (x, y) in 2**-16 of a turn. The larger component is scaled to
+  // 30 bits first, shifting up exactly or down with truncation.
   function automatic logic [15:0] cordic_angle(longint x_in, longint y_in);
     longint x;
     longint y;
     longint z;
     longint x_old;
-    x = x_in;
-    y = y_in;
+    int length;
+    if (x_in == 0 && y_in == 0)
+      return 16'h0;
+    length = bit_length(x_in < 0 ? -x_in : x_in);
+    if (bit_length(y_in < 0 ? -y_in : y_in) > length)
+      length = bit_length(y_in < 0 ? -y_in : y_in);
+    if (length <= CORDIC_SCALE_BITS) begin
+      x = x_in <<< (CORDIC_SCALE_BITS - length);
+      y = y_in <<< (CORDIC_SCALE_BITS - length);
+    end else begin
+      x = x_in >>> (length - CORDIC_SCALE_BITS);
+      y = y_in >>> (length - CORDIC_SCALE_BITS);
+    end
     z = 0;
     if (x < 0) begin
       x = -x;
       y = -y;
-      z = longint'(1) <<< 19;
+      z = longint'(1) <<< 27;
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 24; i++) begin
       x_old = x;
       if (y >= 0) begin
         x = x + (y >>> i);
@@ -127,16 +141,22 @@ package bonham_tb_pkg;
         z = z - CORDIC_ANGLE[i];
       end
     end
-    return 16'((z + 8) >>> 4);
+    return 16'((z + 2048) >>> 12);
   endfunction
 
-  function automatic logic [15:0] plateau_metric(longint cr_i, longint cr_q, longint pr);
-    longint value;
-    if (pr == 0)
+  // Plateau ratio |C|**2 / P**2 in 1/256, from the full sums
+  function automatic logic [15:0] record_metric(longint c_i, longint c_q, longint power);
+    logic [127:0] numerator;
+    logic [127:0] denominator;
+    logic [127:0] value;
+    if (power == 0)
       return 16'hFFFF;
-    value = (256 * (cr_i * cr_i + cr_q * cr_q)) / (pr * pr);
-    if (value > 65535)
-      value = 65535;
+    numerator = (128'(c_i < 0 ? -c_i : c_i) * 128'(c_i < 0 ? -c_i : c_i) +
+                 128'(c_q < 0 ? -c_q : c_q) * 128'(c_q < 0 ? -c_q : c_q)) << 8;
+    denominator = 128'(power) * 128'(power);
+    value = numerator / denominator;
+    if (value > 128'd65535)
+      return 16'hFFFF;
     return 16'(value);
   endfunction
 
