@@ -3284,6 +3284,7 @@ module bonham_mpd_tb;
     int fire;
     longint start;
     longint stopped;
+    longint locals_before;
 
     tone_setup(8, 8'h01, 4'd3);
     reg_write(REG_POST_TRIGGER, 32'd255);
@@ -3317,6 +3318,7 @@ module bonham_mpd_tb;
       check(predicted_events[k] == 1, $sformatf("bench stimulus: channel %0d fires %0d times, expected once", k,
                                                 predicted_events[k]));
     check(local_expect.size() == CHANNELS, $sformatf("bench stimulus: %0d records expected", local_expect.size()));
+    locals_before = rx_local_count;
     schedule_generated(start);
 
     // Stop the source after the frame and wait out the bound
@@ -3324,6 +3326,13 @@ module bonham_mpd_tb;
       @(posedge core_clk);
     stopped = cycle;
     progress($sformatf("source stopped %0d frames after channel 0 fired", PAUSE_AFTER_FIRE));
+    while (rx_local_count - locals_before < CHANNELS - 1 && cycle < stopped + HOLD_BOUND)
+      @(posedge core_clk);
+    if (rx_local_count - locals_before == CHANNELS - 1 && cycle == stopped)
+      $display("[%0d] the records behind channel 0's had left before the source stopped", cycle);
+    else if (rx_local_count - locals_before == CHANNELS - 1)
+      $display("[%0d] the records behind channel 0's were out %0d clocks after the source stopped", cycle,
+               cycle - stopped);
     while (cycle < stopped + HOLD_BOUND)
       @(posedge core_clk);
     for (int k = 1; k < CHANNELS; k++)
