@@ -473,7 +473,7 @@ before the snapshot. Records without a snapshot carry ``255 - d``.
 After firing, each lane computes the CFO and the metric from the captured
 ``C`` and ``P`` with one iterative unit, serving its channels in turn, and
 hands the record to ``event_merge``. Until then the channel is not armed.
-A record is queued or dropped within 320 clocks of the last beat of the
+A record is queued or dropped within 410 clocks of the last beat of the
 frame that fires it; the exact time is free.
 
 ``event_merge`` releases a channel when its snapshot record is dropped
@@ -536,7 +536,10 @@ Two 256x32 SRAMs at one address form a 256x64 queue of 128 records. A record
 is written as two consecutive words. If fewer than two words are free, the
 record is dropped and counted in ``DROP_COUNT[c]``; a dropped snapshot record
 releases its channel. A write and a read of the queue never share a cycle:
-the write goes first and the read waits one clock. With the east link held,
+the write goes first and the read waits one clock. The queue is read ahead
+into a head buffer of four words (two records), whenever the buffer has room
+for every word in flight, so the next record is ready when a packet ends.
+With the east link held,
 the 128 queued records and up to two more in the chain registers leave when
 it is released.
 
@@ -544,7 +547,15 @@ Packets
 ~~~~~~~
 
 A local packet is ready when the queue is not empty and the record at its head
-has no snapshot, or has one and its channel is frozen. A snapshot is read at
+has no snapshot, or has one and its channel is frozen. A snapshot record whose
+channel is not yet frozen is moved from the head to the tail of the queue,
+when no lane record is being taken in and the queue holds more records than
+snapshot records waiting for their freeze, so the records behind it are sent
+without waiting for further input. Records therefore leave in the order in
+which they were queued, except that one can pass a snapshot record that waits
+for its channel's post-trigger samples. With the east link free and the input
+paused, a record that waits for no freeze of its own leaves within 2,000
+clocks. A snapshot is read at
 one sample a clock from a single-port SRAM, so a snapshot packet of 130 beats
 holds a free east link for 262 clocks. The snapshots of all four channels of
 one instance take about 1,050 clocks (7 us) to leave, and a channel is blind
@@ -600,7 +611,13 @@ carries each access to the core domain with a four-phase request and
 acknowledge, and the slave holds ``ahb_hreadyout`` low until the acknowledge
 returns. Each request carries a one-bit tag that the acknowledge echoes, and
 the fabric side ignores an acknowledge with the wrong tag. The fabric side
-raises a request only while the synchronized acknowledge is low.
+raises a request only while the synchronized acknowledge is low. The core
+side copies the request word into its access registers once, after it sees
+the synchronized request, and decides from that copy alone: it issues a read
+at once and a write after the request has stayed high for three more
+clocks, and a request withdrawn before that (a fabric reset) issues
+nothing. So a word torn by a fabric reset is never written, and the core
+side never waits on a withdrawn request.
 
 The core side drives ``cfg_bus``, a registered address, data and strobe bus
 that reaches every unit through one pipeline stage about every millimetre,
