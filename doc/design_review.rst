@@ -72,7 +72,7 @@ the run of the derivative ``bonham_mpd8`` that covers it.
        firing; the freeze ends only on release.
      - Bench run ``config``.
    * - DR-7
-     - A snapshot packet holds the chain for about 258 clocks, and no
+     - A snapshot packet holds the chain for 262 clocks, and no
        capacity was stated.
      - medium
      - The capacity and blind time are stated in the specification; no
@@ -212,6 +212,65 @@ the run of the derivative ``bonham_mpd8`` that covers it.
        the history the pointer of the last sample to keep.
      - Model and bench compare every snapshot word.
 
+Record and queue faults after release
+-------------------------------------
+
+These faults of release 2.0.2 were found by working cases through the
+released RTL, each with a failing case at the ports. They were mended in the
+RTL, and both macros of both revisions were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - A mark 677 samples before the firing sample (plateau length raised
+       from 2 to 255 in mid-stream) gave index 96, since the lane formed
+       ``d`` from 8-bit pointers.
+     - medium
+     - The context counts ``d`` from the peak, saturating at 32767; the
+       index is ``255 - a - d``, at least -32767.
+     - Bench run ``record_fields`` (case ``late_mark``); model self-check.
+   * - RF-2
+     - At ``INSTANCE`` 0, 1 and 2 under load the east link carried W W W L,
+       because the next head record was fetched only after the last local
+       packet had left.
+     - medium
+     - The queue reads ahead into a four-word head buffer.
+     - Bench run ``queue_head`` (exact grant patterns at ``INSTANCE`` 1, 2
+       and 0).
+   * - RF-3
+     - The CFO of a weak burst was up to 19 LSB off the angle of ``C``, and a
+       ``C`` beyond ``Cr``'s 20 bits gave a CFO 1,086 LSB off and a metric of
+       3,928 for 98,870.
+     - high
+     - CFO from a 24-step CORDIC on the full ``C`` normalized to 30 bits,
+       metric exact from the full ``C`` and ``P``.
+     - Bench run ``record_fields`` (cases ``weak_signal`` and
+       ``strong_step``); model self-check of the CORDIC's error bound.
+   * - RF-4
+     - With the input paused after a snapshot event, the records behind the
+       snapshot record never left.
+     - medium
+     - A snapshot record that waits for its freeze moves to the tail while
+       the queue holds a record that can leave.
+     - Bench run ``queue_head`` (records out within 2,000 clocks with the
+       input paused).
+   * - RF-5
+     - A fabric reset at the core's capture edge let the bridge's
+       sampling flops disagree: the core side hung, or wrote a torn word
+       without the three-cycle check.
+     - high
+     - The core side takes the request word once into its access registers
+       and decides from that copy.
+     - Four-state run ``bridge_capture`` in ``make xsim``, with the capture
+       registers forced to mixed words.
+
 Counter revision
 ----------------
 
@@ -221,7 +280,10 @@ counters with a write that subtracted. Findings RV-1 to RV-9 come from an
 independent reading of the requirements, the specification and the interface
 specification after the change was written into them, before the RTL patch.
 Where a finding does not apply, the last column says why. Run record
-"Counter ECO" gives the figures of each run named here.
+"Counter ECO" gives the figures of each run named here. Revision 2 is now
+laid out from its patched sources instead (run record "Record mends"), so the
+findings on the ECO's placement, routing and views (CR-3, RV-5, RV-6, RV-7,
+RV-9) concern the ECO scripts as they run at commit 0ad113e.
 
 .. list-table::
    :header-rows: 1
