@@ -558,6 +558,10 @@ WEAK_C_SMALL = 1 << 11
 def expect_weak_signal(events, channels, preambles):
     if len(events) != preambles or len(set(channels_of(events))) != channels:
         return f"{len(events)} events on channels {sorted(set(channels_of(events)))}, expected {preambles} on all"
+    for channel in range(channels):
+        own = [event for event in events if event.channel == channel]
+        if len(own) != 2 or not own[0].snapshot:
+            return f"channel {channel} fires {len(own)} times, expected a snapshot event and then one after its clear"
     largest = max(channel_magnitude(event) for event in events)
     smallest = min(channel_magnitude(event) for event in events)
     if largest >= WEAK_C_LIMIT or smallest >= WEAK_C_SMALL:
@@ -570,14 +574,20 @@ def weak_signal_case(channels):
     preambles = [
         Preamble(0, 60, 6, 120e3, phase=1), Preamble(1, 110, 8, -80e3, phase=3),
         Preamble(2, 170, 7, 45e3, phase=2), Preamble(3, 230, 10, -160e3, phase=0),
-        Preamble(0, 480, 36, -20e3, phase=3), Preamble(1, 540, 6, 175e3, phase=1),
-        Preamble(2, 600, 24, -130e3, phase=0), Preamble(3, 660, 9, 95e3, phase=2),
+        Preamble(0, 600, 36, -20e3, phase=3), Preamble(1, 660, 6, 175e3, phase=1),
+        Preamble(2, 720, 24, -130e3, phase=0), Preamble(3, 780, 9, 95e3, phase=2),
     ]
-    configuration = base_configuration(channels, instance=3, snapshot_enable=0, power_min=[1] * channels)
+    # Snapshots release and clear every channel between its two preambles,
+    # so the second records carry a small C summed from a cleared context.
+    # At 8 channels the snapshots of a lane pair leave one after the other,
+    # so releases may come late.
+    configuration = base_configuration(channels, instance=3, snapshot_enable=per_lane(0xF, channels),
+                                       power_min=[1] * channels)
     preambles = with_lane_copies(preambles, channels)
-    return Case("weak_signal", "weak preambles of amplitude 6 to 36 with the power floor at 1, small C",
-                seed=31, frames=1000, ts_base=0x0000_0001_0000_0000, configuration=configuration,
-                preambles=preambles, noise=[(0, 0.7)],
+    return Case("weak_signal", "weak preambles of amplitude 6 to 36 with the power floor at 1, small C, "
+                "the second on each channel after its clear",
+                seed=31, frames=1150, ts_base=0x0000_0001_0000_0000, configuration=configuration,
+                preambles=preambles, noise=[(0, 0.7)], r_max=160,
                 expect=lambda events: expect_weak_signal(events, channels, len(preambles)))
 
 
