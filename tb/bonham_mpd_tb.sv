@@ -3173,8 +3173,8 @@ module bonham_mpd_tb;
   endtask
 
   // Local packet readiness at the head of the queue: the arbiter's share at
-  // INSTANCE 1, 2 and 0, then records queued behind a snapshot record that
-  // waits for samples
+  // INSTANCE 1, 2 and 0, records queued behind a snapshot record that waits
+  // for samples, and a freeze that meets the move of that record
   task automatic run_queue_head();
     int instances [3];
     instances = '{1, 2, 0};
@@ -3185,6 +3185,7 @@ module bonham_mpd_tb;
     end
     core_reset_between_cases();
     snapshot_wait();
+    freeze_during_move();
   endtask
 
   // Queue records while chain_out is held, then release it against
@@ -3349,6 +3350,90 @@ module bonham_mpd_tb;
     check(rx_by_channel[0] == 1, "channel 0 snapshot record never left");
     check_event_counts("after the pause");
     final_checks(1);
+  endtask
+
+  // Channel 0 fires early with a snapshot, so it keeps 256 - k samples and
+  // freezes after frame 255, while channel 1's record, without a snapshot,
+  // is queued just before that. A pause ahead of the freeze, one clock longer
+  // in each trial, carries the freeze across the move of channel 0's waiting
+  // record to the tail. A record sent from the head while it is being moved
+  // would leave a stale copy in the queue, which shows in QUEUE_STATUS and in
+  // channel 0's next snapshot packet. Both orders of the first two packets
+  // must be seen, or the pauses did not cross the move.
+  task automatic freeze_during_move();
+    localparam int FREEZE_FRAME = 255;
+    localparam int RECORD_LEAD_FRAMES = 6;
+    localparam int FIRST_PAUSE = 3;
+    localparam int TRIALS = 10;
+    int fire_delay;
+    bit channel1_first [TRIALS];
+    int switches;
+    longint start;
+
+    for (int t = 0; t < TRIALS; t++) begin
+      core_reset_between_cases();
+      tone_setup(8, 8'h01, 4'd2);
+      for (int k = 0; k < CHANNELS; k++) begin
+        tone_amplitude[k] = 0;
+        tone_extra[k] = 0;
+        tone_offset_frames[k] = 0;
+      end
+      tone_amplitude[0] = 1000;
+      tone_amplitude[1] = 1100;
+      tone_on_frames = 1 << 20;
+      tone_period_frames = 1 << 20;
+      pause_beat = -1;
+      change_frame.delete();
+
+      // Find channel 1's delay from tone to firing, then place its firing
+      tone_offset_frames[1] = 100;
+      generate_tones(400);
+      channelize();
+      expect_generated(cycle, 0);
+      fire_delay = predicted_first_fire[1] - 100;
+      tone_offset_frames[1] = FREEZE_FRAME - RECORD_LEAD_FRAMES - fire_delay;
+
+      // Stimulus through channel 0's second freeze
+      generate_tones(620);
+      channelize();
+      pause_beat = (FREEZE_FRAME - RECORD_LEAD_FRAMES + 2) * BEATS_PER_FRAME;
+      pause_cycles = FIRST_PAUSE + t;
+      start = cycle + 20;
+      match_mode = MATCH_SET;
+      expect_generated(start, 1);
+      check(predicted_first_fire[0] < FREEZE_FRAME - 64 && predicted_events[1] == 1,
+            $sformatf("bench stimulus: channel 0 fires in frame %0d, channel 1 %0d times", predicted_first_fire[0],
+                      predicted_events[1]));
+      loose_channel[0] = 1;
+      loose_flag[0] = 1;
+      steady_expectations(0, 100, 8, 64);
+      schedule_generated(start);
+
+      // Note which record leaves first
+      while (rx_by_channel[0] == 0 && rx_by_channel[1] == 0 && cycle < start + 20000)
+        @(posedge core_clk);
+      channel1_first[t] = rx_by_channel[1] > 0;
+      wait_stimulus_done(40000);
+      drain(1500, 20000);
+      $display("[%0d] pause %0d: channel %0d sent first, channel 0 sent %0d records", cycle, pause_cycles,
+               channel1_first[t] ? 1 : 0, rx_by_channel[0]);
+      check(rx_by_channel[0] >= 2, "channel 0 sent no record after its release");
+      check_event_counts($sformatf("after the freeze trial with pause %0d", pause_cycles));
+      final_checks(1);
+      loose_channel[0] = 0;
+      loose_flag[0] = -1;
+      loose_beat1_valid[0] = 0;
+      loose_sample_valid[0] = 0;
+      pause_beat = -1;
+    end
+
+    // Check that the pauses carried the freeze across the move
+    switches = 0;
+    for (int t = 1; t < TRIALS; t++)
+      if (channel1_first[t] != channel1_first[t - 1])
+        switches++;
+    check(!channel1_first[0] && channel1_first[TRIALS - 1] && switches == 1,
+          "the freeze trials did not carry channel 0's freeze across the move of its record");
   endtask
 
   // Register bridge at a fabric reset that meets the core side's capture
