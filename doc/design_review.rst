@@ -251,7 +251,8 @@ RTL, and both macros of both revisions were laid out again.
      - high
      - CFO from a 24-step CORDIC on the full ``C`` normalized to 30 bits,
        metric exact from the full ``C`` and ``P``.
-     - Bench run ``record_fields`` (cases ``weak_signal`` and
+     - Bench run ``record_fields`` (cases ``weak_signal``, which also fires
+       each channel again after the clear that follows its snapshot, and
        ``strong_step``); model self-check of the CORDIC's error bound.
    * - RF-4
      - With the input paused after a snapshot event, the records behind the
@@ -260,7 +261,7 @@ RTL, and both macros of both revisions were laid out again.
      - A snapshot record that waits for its freeze moves to the tail while
        the queue holds a record that can leave.
      - Bench run ``queue_head`` (records out within 2,000 clocks with the
-       input paused).
+       input paused; a freeze swept across the move of the waiting record).
    * - RF-5
      - A fabric reset at the core's capture edge let the bridge's
        sampling flops disagree: the core side hung, or wrote a torn word
