@@ -441,3 +441,36 @@ or the placed design area.
      - 0
      - 5,328,414 (die)
      - ``counter_eco.rst``
+   * - record mends, ``bonham_mpd``, working tree
+     - afa5431
+     - 4
+     - sign-off ``--record``, SIGNOFF FAIL (mutants, rtl, faults)
+     - +0.287
+     - 0
+     - +0.072 (all corners)
+     - 0
+     - 0
+     - 3,368,809 (die)
+     - ``record_mends.rst``
+   * - record mends, ``bonham_mpd8``, working tree
+     - afa5431
+     - 8
+     - sign-off ``--record``, SIGNOFF PASS
+     - +0.278
+     - 0
+     - +0.022 (all corners)
+     - 0
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``
+   * - record mends, revision 2, ``bonham_mpd`` and ``bonham_mpd8``
+     - afa5431
+     - 4, 8
+     - routed repair (flow extraction)
+     - +0.171, +0.139
+     - 0
+     - +0.051, +0.031 (fast)
+     - 0
+     - 0
+     - 3,368,809, 5,328,414 (die)
+     - ``record_mends.rst``

@@ -3,19 +3,19 @@ bonham_mpd,bench_channel_samples_per_15_clocks,8
 bonham_mpd,bench_cycles,46037
 bonham_mpd,bench_snapshot_packet_clocks,262
 bonham_mpd,bench_worst_blind_clocks,515
-bonham_mpd,cell_area_um2,1.88995e+06
+bonham_mpd,cell_area_um2,1.95017e+06
 bonham_mpd,core_area_um2,3.32245e+06
 bonham_mpd,die_area_um2,3.36881e+06
-bonham_mpd,excepted_endpoints,30302
+bonham_mpd,excepted_endpoints,30682
 bonham_mpd,exceptions,10
-bonham_mpd,hold_slack_ns,0.022032
+bonham_mpd,hold_slack_ns,0.07184
 bonham_mpd,max_delays_ns,46.667
 bonham_mpd,period_ns,6.667
-bonham_mpd,power_mw,131.092
-bonham_mpd,setup_slack_ns,0.409862
-bonham_mpd,synth_cells,99927
-bonham_mpd,timed_endpoints,90470
-bonham_mpd,wire_length_um,5.25046e+06
+bonham_mpd,power_mw,132.351
+bonham_mpd,setup_slack_ns,0.286841
+bonham_mpd,synth_cells,104564
+bonham_mpd,timed_endpoints,91634
+bonham_mpd,wire_length_um,5.56522e+06
 bonham_mpd-counters,bench_channel_samples_per_15_clocks,8
 bonham_mpd-counters,bench_cycles,46037
 bonham_mpd-counters,bench_snapshot_packet_clocks,262
@@ -37,16 +37,16 @@ bonham_mpd8,bench_channel_samples_per_15_clocks,16
 bonham_mpd8,bench_cycles,46578
 bonham_mpd8,bench_snapshot_packet_clocks,262
 bonham_mpd8,bench_worst_blind_clocks,1030
-bonham_mpd8,cell_area_um2,2.98144e+06
+bonham_mpd8,cell_area_um2,3.10296e+06
 bonham_mpd8,core_area_um2,5.27006e+06
 bonham_mpd8,die_area_um2,5.32841e+06
-bonham_mpd8,excepted_endpoints,47870
+bonham_mpd8,excepted_endpoints,48346
 bonham_mpd8,exceptions,10
-bonham_mpd8,hold_slack_ns,0.05181
+bonham_mpd8,hold_slack_ns,0.021924
 bonham_mpd8,max_delays_ns,46.667
 bonham_mpd8,period_ns,6.667
-bonham_mpd8,power_mw,206.031
-bonham_mpd8,setup_slack_ns,0.24368
-bonham_mpd8,synth_cells,155379
-bonham_mpd8,timed_endpoints,143368
-bonham_mpd8,wire_length_um,8.39473e+06
+bonham_mpd8,power_mw,207.084
+bonham_mpd8,setup_slack_ns,0.278396
+bonham_mpd8,synth_cells,162933
+bonham_mpd8,timed_endpoints,144820
+bonham_mpd8,wire_length_um,9.01243e+06
