@@ -160,8 +160,11 @@ Unchecked
 
 - Revision 2's whole sign-offs, its climb on routed netlists and at 8
   channels, and its views' check against flat timing.
-- The models against flat timing on either extraction, the fill timing
-  runs, the density deck and the kit's extra rules, on every new GDS.
+- The models against flat timing on the layouts other than
+  ``bonham_mpd``'s (``make check-views-signoff`` on ``bonham_mpd`` after its
+  sign-off: within 34 ps on the layout tool's SPEF and 63 ps on sign-off's,
+  PASS), the fill timing runs, the density deck and the kit's extra rules,
+  on every new GDS.
 - The record latency bound of 410 clocks is derived, not measured.
 - No clean-clone CI run was made of the final commit.
 - The arbiter still grants a waiting west packet at the local turn in the
