@@ -166,7 +166,6 @@ Unchecked
   PASS), the fill timing runs, the density deck and the kit's extra rules,
   on every new GDS.
 - The record latency bound of 410 clocks is derived, not measured.
-- No clean-clone CI run was made of the final commit.
 - The arbiter still grants a waiting west packet at the local turn in the
   clock where the head read meets a record write, and while a waiting
   snapshot record is ahead of a ready one; directed runs of a variant
