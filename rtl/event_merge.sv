@@ -45,7 +45,7 @@ module event_merge #(
   localparam logic [7:0] ABORT_LAST = 8'd129;
   localparam logic [6:0] SAMPLE_LAST = 7'd127;
   localparam logic [7:0] STALL_LAST = 8'd255;
-  localparam logic [2:0] BUFFER_WORDS = 3'd4;
+  localparam int BUFFER_WORDS = 4;
 
   localparam logic [11:2] ADDR_INSTANCE     = 10'h001;
   localparam logic [11:2] ADDR_POST_TRIGGER = 10'h004;
@@ -112,7 +112,7 @@ module event_merge #(
   logic          capture_valid;
 
   // Head buffer
-  logic [63:0]   buffer_word [4];
+  logic [63:0]   buffer_word [BUFFER_WORDS];
   logic [1:0]    buffer_read;
   logic [1:0]    buffer_write;
   logic [2:0]    buffer_count;
@@ -121,14 +121,11 @@ module event_merge #(
   logic [1:0]    buffer_pop;
   logic [1:0]    buffer_read_next;
   logic [63:0]   head_word;
-  logic [63:0]   next_word;
   logic          head_snapshot;
   logic [2:0]    head_channel;
-  logic          head_known;
   logic          head_pop;
   logic [7:0]    frozen_all;
   logic          local_ready;
-  logic          local_pending;
   logic          west_turn;
   logic          local_start;
   logic          local_granted;
@@ -136,8 +133,10 @@ module event_merge #(
   // Snapshot records waiting for their freeze
   logic [CHANNELS-1:0] snapshot_queued;
   logic [3:0]    waiting_count;
+  logic          ready_queued;
   logic          rotate_request;
-  logic          rotating;
+  logic          rotate_start;
+  logic [1:0]    rotate_slot;
 
   // Local packet
   local_phase_t  local_phase;
@@ -253,7 +252,6 @@ module event_merge #(
   assign intake_write    = intake_state == INTAKE_WORD0 || intake_state == INTAKE_WORD1;
   assign record_written  = intake_state == INTAKE_WORD1;
   assign record_queued   = record_written && !intake_rotate;
-  assign rotating        = intake_rotate && intake_write;
 
   // Order the lanes by arrival, lane 0 first on a tie
   // A lane may present its next record in the cycle after a transfer, so
@@ -274,12 +272,14 @@ module event_merge #(
 
   // Take one record at a time, lane records ahead of a rotated one
   // The lane holds both beats until ready, so the two queue words are taken
-  // straight from its ports. A rotated record comes from the head buffer.
+  // straight from its ports. A rotated record leaves the head buffer as it
+  // starts, and its two words are read from their old places.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       intake_state  <= INTAKE_IDLE;
       intake_lane   <= 1'b0;
       intake_rotate <= 1'b0;
+      rotate_slot   <= '0;
       lane_ready    <= '0;
     end else begin
       lane_ready <= '0;
@@ -296,6 +296,7 @@ module event_merge #(
           end else if (rotate_request) begin
             intake_rotate <= 1'b1;
             intake_state  <= INTAKE_WORD0;
+            rotate_slot   <= buffer_read;
           end
         end
         INTAKE_WORD0: begin
@@ -384,11 +385,11 @@ module event_merge #(
   end
 
   // Read ahead while the head buffer has room for every word in flight
-  // A word that leaves the buffer in this cycle frees its place at once, so
+  // A beat that leaves the buffer in this cycle frees its place at once, so
   // four places keep one read in every clock while beats leave back to back.
   assign buffer_used = buffer_count + 3'(port_enable && !port_write) + 3'(data_valid) + 3'(capture_valid);
   assign fetch_read  = unread_words != 9'd0 && !intake_write
-                    && (buffer_used != BUFFER_WORDS || buffer_pop != 2'd0);
+                    && (buffer_used != 3'(BUFFER_WORDS) || word_taken);
 
   // Register the queue port, writes before reads
   // The queue is single-port, so a head fetch that meets a record write
@@ -404,10 +405,8 @@ module event_merge #(
       port_write  <= intake_write;
       if (intake_write) begin
         port_address <= {write_record, record_written};
-        if (intake_rotate && record_written) begin
-          port_data <= next_word;
-        end else if (intake_rotate) begin
-          port_data <= head_word;
+        if (intake_rotate) begin
+          port_data <= buffer_word[rotate_slot + 2'(record_written)];
         end else if (record_written) begin
           port_data <= record_beat1;
         end else begin
@@ -467,7 +466,7 @@ module event_merge #(
   // places beat 1, and the head word at a packet boundary is a beat 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
         buffer_word[w] <= '0;
       end
       buffer_write <= '0;
@@ -482,9 +481,10 @@ module event_merge #(
   // formed without the snapshot handshake to keep it off the credit path.
   assign word_taken = local_granted && local_phase != LOCAL_SAMPLES
                    && arbiter_ready && buffer_count != 3'd0;
-  assign buffer_pop = word_taken                  ? 2'd1
-                    : rotating && record_written ? 2'd2
-                    :                              2'd0;
+  assign rotate_start = intake_state == INTAKE_IDLE && lane_valid == 2'b00 && rotate_request;
+  assign buffer_pop   = word_taken   ? 2'd1
+                      : rotate_start ? 2'd2
+                      :                2'd0;
 
   assign buffer_read_next = buffer_read + buffer_pop;
 
@@ -499,7 +499,6 @@ module event_merge #(
   end
 
   assign head_word = buffer_word[buffer_read];
-  assign next_word = buffer_word[buffer_read + 2'd1];
 
   // Register the flags of the next head word
   // The grant and the read-ahead credit depend on these bits in the same
@@ -527,9 +526,7 @@ module event_merge #(
   end
 
   // Judge the head record once it is in the buffer
-  assign head_known    = buffer_count != 3'd0 && !rotating;
-  assign local_ready   = head_known && (!head_snapshot || frozen_all[head_channel]);
-  assign local_pending = queue_count != 8'd0 && !head_known;
+  assign local_ready = buffer_count != 3'd0 && (!head_snapshot || frozen_all[head_channel]);
 
   // Mark the channels whose snapshot record is queued
   always_ff @(posedge clk or negedge rst_n) begin
@@ -546,7 +543,7 @@ module event_merge #(
     end
   end
 
-  // Count the queued snapshot records that still wait for their freeze
+  // Count waiting snapshot records
   always_comb begin
     waiting_count = '0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -554,17 +551,29 @@ module event_merge #(
     end
   end
 
-  // Move a waiting snapshot record to the tail while a ready record is queued
+  // Flag a queued ready record
+  // The flag is registered to keep the count comparison off the grant and
+  // read-ahead paths. It takes the record leaving in this cycle into account,
+  // so it never outlasts the last ready record, and rises one clock late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_queued <= 1'b0;
+    end else begin
+      ready_queued <= queue_count - 8'(head_pop) > 8'(waiting_count);
+    end
+  end
+
+  // Rotate a waiting snapshot record while a ready record is queued
   // The record keeps its place in the count, so no new record can take it,
   // and a queue of waiting snapshot records alone is never rotated.
   assign rotate_request = grant != GRANT_LOCAL && buffer_count >= 3'd2
                        && head_snapshot && !frozen_all[head_channel]
-                       && queue_count > 8'(waiting_count);
+                       && ready_queued;
 
   // Decide at a packet boundary
-  // At the local packet's turn the arbiter waits while the head record is
-  // still being read or rotated, so a read that meets a queue write never
-  // hands the turn to a west packet.
+  // At the local packet's turn the arbiter waits while a ready record is
+  // queued but not yet at the head, so neither a read that meets a queue
+  // write nor a rotation hands the turn to a west packet.
   assign west_turn     = west_valid && west_count < instance_id;
   assign local_start   = grant == GRANT_NONE && !abort_pending && !west_turn && local_ready;
   assign local_granted = grant == GRANT_LOCAL || local_start;
@@ -578,7 +587,7 @@ module event_merge #(
         grant_now = GRANT_WEST;
       end else if (local_ready) begin
         grant_now = GRANT_LOCAL;
-      end else if (west_valid && !local_pending) begin
+      end else if (west_valid && !ready_queued) begin
         grant_now = GRANT_WEST;
       end
     end
