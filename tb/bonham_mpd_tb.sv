@@ -1467,6 +1467,7 @@ module bonham_mpd_tb;
   int tone_on_frames;
   int tone_period_frames;
   int tone_offset_frames [CHANNELS];
+  int tone_single_frames [CHANNELS];
   int tone_drift [CHANNELS];
   real tone_phase [CHANNELS];
   int gen_frames;
@@ -1503,6 +1504,8 @@ module bonham_mpd_tb;
     f = frame - tone_offset_frames[k];
     if (f < 0)
       return 0;
+    if (tone_single_frames[k] > 0)
+      return f < tone_single_frames[k];
     return (f % tone_period_frames) < tone_on_frames;
   endfunction
 
@@ -3436,6 +3439,151 @@ module bonham_mpd_tb;
           "the freeze trials did not carry channel 0's freeze across the move of its record");
   endtask
 
+  // Arbiter at the local turn. West packets of one to three beats wait at
+  // every packet boundary while snapshot records wait at the head of the
+  // queue and records without a snapshot are queued behind them, so the
+  // head buffer often cannot present a ready record at the local turn. A
+  // probe that only the four-state runs compile beside the bench fails a west
+  // grant at that turn once a ready record has been queued for two clocks,
+  // and counts the turns at which a record write held off the head read and
+  // those at which a waiting snapshot record was at the head or moving.
+  localparam int TURN_ROUNDS = 6;
+  localparam int TURN_MINIMUM = 10;
+  localparam int TURN_FREEZE_FRAME = 255;
+  localparam int TURN_TAIL_FRAMES = 40;
+  localparam int TURN_BURST_PERIOD = 56;
+  localparam int TURN_BURST_FRAMES = 40;
+  bit turn_probe_attached = 0;
+  bit turn_watch = 0;
+  int turn_report_request = 0;
+  int turn_report_done = 0;
+  string turn_report_label = "";
+  int turn_held_off = 0;
+  int turn_moving = 0;
+  bit west_feed = 0;
+
+  task automatic run_local_turn();
+    int instances [3];
+    check(turn_probe_attached, "local turn run without the turn probe, which is compiled beside the bench");
+    if (!turn_probe_attached)
+      return;
+    instances = '{1, 2, 0};
+    for (int i = 0; i < 3; i++) begin
+      for (int round = 0; round < TURN_ROUNDS; round++) begin
+        if (i > 0 || round > 0)
+          core_reset_between_cases();
+        local_turn_round(instances[i], round);
+      end
+
+      // Check that both timings met the local turn often enough to prove the check
+      turn_report($sformatf("INSTANCE %0d", instances[i]));
+      check(turn_held_off >= TURN_MINIMUM,
+            $sformatf("INSTANCE %0d: %0d waits at the local turn with a head read held off by a record write, fewer than %0d",
+                      instances[i], turn_held_off, TURN_MINIMUM));
+      check(turn_moving >= TURN_MINIMUM,
+            $sformatf("INSTANCE %0d: %0d waits at the local turn with a waiting snapshot record at the head or moving, fewer than %0d",
+                      instances[i], turn_moving, TURN_MINIMUM));
+    end
+  endtask
+
+  // Ask the probe for its counts and wait for them
+  task automatic turn_report(string label);
+    turn_report_label = label;
+    turn_report_request++;
+    wait (turn_report_done == turn_report_request);
+  endtask
+
+  // Keep three west packets waiting
+  task automatic feed_west();
+    while (west_feed) begin
+      if (west_queue.size() < 3)
+        west_send(make_west_packet(random_range(1, 3), 0, 0));
+      @(posedge core_clk);
+    end
+  endtask
+
+  // One round from a core reset. Every snapshot channel fires once, early
+  // enough that its record waits at the head until the freeze at sample 255,
+  // and the other channels fire once in each burst. The source stops
+  // TURN_TAIL_FRAMES after the freeze, fewer than the 64 new samples that a
+  // released channel needs to re-arm, so the lane model covers every record.
+  task automatic local_turn_round(int instance_id, int round);
+    logic [7:0] snapshots;
+    int latest_fire;
+    int bursts;
+    longint start;
+
+    // Two snapshot channels in two rounds of three, one more in the second lane at 8 channels
+    snapshots = (round % 3 == 2) ? 8'h01 : 8'h05;
+    if (CHANNELS == 8)
+      snapshots = snapshots | 8'h20;
+    tone_setup(8, snapshots, 4'(instance_id));
+    reg_write(REG_HOLDOFF, 32'd40);
+
+    // Give each snapshot channel one burst and keep the lanes' other channels in step
+    for (int k = 0; k < CHANNELS; k++) begin
+      tone_amplitude[k] = 900 + 40 * k + 10 * random_range(0, 4);
+      tone_extra[k] = 0;
+      if (snapshots[k]) begin
+        tone_single_frames[k] = 100;
+        tone_offset_frames[k] = random_range(0, 120);
+      end else begin
+        tone_single_frames[k] = 0;
+        if (k >= 4 && !snapshots[k - 4])
+          tone_offset_frames[k] = tone_offset_frames[k - 4];
+        else
+          tone_offset_frames[k] = random_range(0, TURN_BURST_PERIOD - 1);
+      end
+    end
+    tone_on_frames = TURN_BURST_FRAMES;
+    tone_period_frames = TURN_BURST_PERIOD;
+    generate_tones(TURN_FREEZE_FRAME + TURN_TAIL_FRAMES);
+    channelize();
+    start = cycle + 20;
+    match_mode = MATCH_SET;
+    change_frame.delete();
+    pause_beat = -1;
+    expect_generated(start, 1);
+
+    // Check that the stimulus does what the round needs
+    // A snapshot channel that fires before frame 192 keeps more samples than
+    // POST_TRIGGER (64) asks for, so it freezes at frame 255.
+    latest_fire = TURN_FREEZE_FRAME + 1 - 64;
+    bursts = 0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (snapshots[k])
+        check(predicted_events[k] == 1 && predicted_first_fire[k] < latest_fire,
+              $sformatf("bench stimulus: snapshot channel %0d fires %0d times, first in frame %0d", k,
+                        predicted_events[k], predicted_first_fire[k]));
+      else
+        bursts += predicted_events[k];
+    end
+    check(bursts >= 8, $sformatf("bench stimulus: %0d records without a snapshot", bursts));
+
+    // Run the stimulus against a steady west load
+    schedule_generated(start);
+    check_rate();
+    check(stim_strict, "bench stimulus: ingress above the rated input");
+    west_feed = 1;
+    fork
+      feed_west();
+    join_none
+    turn_watch = 1;
+    progress($sformatf("INSTANCE %0d, round %0d, snapshot channels %h", instance_id, round, snapshots));
+    wait_stimulus_done(40000);
+    while (local_expect.size() > 0 && cycle < start + 60000)
+      @(posedge core_clk);
+    west_feed = 0;
+    while (west_expect.size() > 0 && cycle < start + 80000)
+      @(posedge core_clk);
+    turn_watch = 0;
+    drain(300, 5000);
+    check_event_counts($sformatf("after round %0d at INSTANCE %0d", round, instance_id));
+    final_checks(1);
+    for (int k = 0; k < CHANNELS; k++)
+      tone_single_frames[k] = 0;
+  endtask
+
   // Register bridge at a fabric reset that meets the core side's capture
   // edge. A probe that only this run compiles beside the bench forces the
   // bridge's fabric reset just before that edge, and in each trial gives
@@ -3808,6 +3956,7 @@ module bonham_mpd_tb;
       tone_amplitude[k] = 0;
       tone_extra[k] = 0;
       tone_offset_frames[k] = 0;
+      tone_single_frames[k] = 0;
       tone_drift[k] = 0;
       tone_phase[k] = 0.0;
     end
@@ -3864,6 +4013,7 @@ module bonham_mpd_tb;
       "record_fields": run_record_fields();
       "queue_head": run_queue_head();
       "bridge_capture": run_bridge_capture();
+      "local_turn": run_local_turn();
       "centres": run_centres();
       "silent": run_silent();
       "core_reset": run_core_reset();
