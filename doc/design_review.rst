@@ -241,9 +241,12 @@ RTL, and both macros of both revisions were laid out again.
        because the next head record was fetched only after the last local
        packet had left.
      - medium
-     - The queue reads ahead into a four-word head buffer.
+     - The queue reads ahead into a four-word head buffer, and at the
+       local turn the arbiter waits while a ready record is queued but not
+       yet at the head.
      - Bench run ``queue_head`` (exact grant patterns at ``INSTANCE`` 1, 2
-       and 0).
+       and 0); four-state run ``local_turn`` with its probe (head reads
+       that meet record writes, snapshot records moved to the tail).
    * - RF-3
      - The CFO of a weak burst was up to 19 LSB off the angle of ``C``, and a
        ``C`` beyond ``Cr``'s 20 bits gave a CFO 1,086 LSB off and a metric of

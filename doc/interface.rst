@@ -374,7 +374,9 @@ Where requests meet
        queued first.
    * - West packet and local packet ready together
      - Decided at a packet boundary by the weighted arbiter; packets never
-       interleave.
+       interleave. At the local turn a west packet is not granted once a
+       record that waits for no freeze has been queued for a clock, and
+       waits until that record's packet is granted.
    * - Queue full when a record arrives
      - The record is dropped and counted; a snapshot record releases its
        channel.

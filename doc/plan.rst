@@ -572,6 +572,12 @@ otherwise a waiting west packet is granted. So under load each instance gets
 one packet in ``INSTANCE + 1``, which gives every instance of the row an equal
 share of the east link.
 
+At the local turn the arbiter waits, and grants no west packet, while the
+queue holds a record that waits for no freeze but the head buffer cannot yet
+present one. This happens in the clock where a head read meets a record
+write, and while a waiting snapshot record is moved to the tail. The wait
+starts one clock after such a record is queued.
+
 Abort
 ~~~~~
 
