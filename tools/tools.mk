@@ -81,9 +81,10 @@ $(NUMBERS): $(FLOW_DIR)/floorplan/numbers.sha256
 # Layout stages, each from the database of the one before
 LAYOUT_COMMON := flow/load.tcl flow/wire_rc.tcl flow/corner_parasitics.tcl flow/corners.tcl flow/cell_counts.tcl flow/timing_report.tcl flow/sram_clocks.tcl $(SETTINGS_FILES) $(SDC_FILE) $(LAYOUT_SETUP_HOOK)
 
+# The hooks ($(4)) count only through the stamp, so a new checkout beside an old build redoes nothing
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha256: FORCE $(2)
-	$$(call write_stamp,$$@,flow/$(1).tcl $(LAYOUT_COMMON) $(2),$(LAYOUT_VERSION) THREADS=$(THREADS))
+	$$(call write_stamp,$$@,flow/$(1).tcl $(LAYOUT_COMMON) $(2) $(4),$(LAYOUT_VERSION) THREADS=$(THREADS))
 
 $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb: $(FLOW_DIR)/$(1)/inputs.sha256 $(2)
 	STAGE_DIR=$(FLOW_DIR)/$(1) $(if $(3),STAGE_INPUT_DB=$(3)) \
@@ -101,12 +102,12 @@ $(eval $(call layout_stage,port_registers,$(FLOW_DIR)/grid/$(DESIGN_NAME).odb,$(
 $(eval $(call layout_stage,capture_registers,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb,$(FLOW_DIR)/port_registers/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/capture_registers/$(DESIGN_NAME).odb,$(FLOW_DIR)/capture_registers/$(DESIGN_NAME).odb))
 $(eval $(call layout_stage,stitch,$(FLOW_DIR)/global_place/$(DESIGN_NAME).odb,$(FLOW_DIR)/global_place/$(DESIGN_NAME).odb))
-$(eval $(call layout_stage,legalize,$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb $(REPAIR_DESIGN_HOOK),$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,legalize,$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb,$(FLOW_DIR)/stitch/$(DESIGN_NAME).odb,$(REPAIR_DESIGN_HOOK)))
 
-$(eval $(call layout_stage,cts,$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb $(CLOCK_TREE_HOOK),$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb,$(FLOW_DIR)/legalize/$(DESIGN_NAME).odb,$(CLOCK_TREE_HOOK)))
 $(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb,$(FLOW_DIR)/cts/$(DESIGN_NAME).odb))
-$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK),$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb))
-$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb $(EXTRACT_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb))
+$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb,$(FLOW_DIR)/global_route/$(DESIGN_NAME).odb,$(EXTRACT_HOOK)))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb,$(FLOW_DIR)/detail_route/$(DESIGN_NAME).odb,$(EXTRACT_HOOK) $(ROUTED_REPAIR_HOOK)))
 
 floorplan: $(FLOW_DIR)/capture_registers/$(DESIGN_NAME).odb
 
