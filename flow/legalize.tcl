@@ -41,6 +41,28 @@ report_tns -max -digits 3 >> $reports/wns_before_repair.rpt
 # Repair setup, hold waits for the clock tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
+# Buffer again an input whose buffer the timing repair removed
+# The new buffer is kept from later repairs, since every digital port must
+# meet a buffer before any logic.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    set bare [lmap inst $loads { expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? [continue] : $inst} }]
+    if {[llength $bare] == 0} {
+        continue
+    }
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+    puts "legalize: buffer on [$bterm getName] after timing repair"
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose
