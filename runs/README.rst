@@ -474,3 +474,58 @@ or the placed design area.
      - 0
      - 3,368,809, 5,328,414 (die)
      - ``record_mends.rst``
+   * - record mends with the local turn wait, ``bonham_mpd``
+     - 593aca5
+     - 4
+     - sign-off ``--record``, SIGNOFF PASS
+     - +0.240
+     - 0
+     - +0.065 (all corners)
+     - 30 tracks at global route
+     - 0
+     - 3,368,809 (die)
+     - ``record_mends.rst``
+   * - same, ``bonham_mpd8``, first layout
+     - 912f2bd
+     - 8
+     - sign-off stopped after ``electrical`` failed (``port_buffers``)
+     - +0.184 (flow)
+     - 0
+     - +0.055 (fast, flow)
+     - 18 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``
+   * - same, ``bonham_mpd8`` with the port buffer step
+     - 3ee292b
+     - 8
+     - routed repair (flow extraction)
+     - +0.087
+     - 0
+     - +0.053 (fast)
+     - 13 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``
+   * - same, ``bonham_mpd`` revision 2
+     - 912f2bd
+     - 4
+     - sign-off ``--record``, SIGNOFF FAIL (rtl)
+     - +0.224
+     - 0
+     - +0.059 (all corners)
+     - 1 track at global route
+     - 0
+     - 3,368,809 (die)
+     - ``record_mends.rst``
+   * - same, ``bonham_mpd8`` revision 2
+     - fd6865e
+     - 8
+     - routed repair; ``--only electrical`` FAIL (one slew)
+     - +0.261 (flow)
+     - 0
+     - +0.094 (fast, flow)
+     - 17 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``

@@ -36,7 +36,12 @@ on 1,000,019 vectors.
 Arbiter share. The head record was fetched only after the last local
 packet's beat 1 had left, so the local side was not ready for about six
 clocks after every local packet. The queue now reads ahead into a buffer of
-four words whenever it has room for every word in flight.
+four words whenever it has room for every word in flight. The read-ahead
+alone still let a west packet take the local turn in two timings: in the
+clock where a head read meets a record write, and while a waiting snapshot
+record is at the head or moving to the tail ahead of a ready one. At the
+local turn the arbiter now waits while the queue holds a record that waits
+for no freeze but the head buffer cannot yet present one (commit c0a8931).
 
 Records behind a snapshot record. A snapshot record at the head whose
 channel is not frozen now moves to the tail, through the intake, when the
@@ -71,6 +76,29 @@ Run                    Checks                                                   
 
 After the mends the grants read W L W L at ``INSTANCE`` 1, W W L at 2 and
 only L at 0 (bench run ``queue_head``, sign-off of bonham_mpd).
+
+The wait at the local turn has a four-state run of its own, ``local_turn``
+in ``make xsim``, with a probe beside the bench. At ``INSTANCE`` 1, 2 and 0,
+six rounds each, snapshot records wait at the head while records without a
+snapshot queue behind them and west packets of one to three beats always
+wait. The probe fails a west grant at the local turn once a ready record has
+been queued for two clocks, and a wait at the local turn with no ready
+record queued; the run fails with fewer than ten waits across each timing
+at any ``INSTANCE``. On ``event_merge.sv`` of c0a8931^ it fails at both
+sizes:
+
+====================  ============  ======================  =================
+Run ``local_turn``    Late west     Waits with no ready     Too few waits of
+on c0a8931^           grants        record queued           one timing
+====================  ============  ======================  =================
+4 channels            128           152                     3
+8 channels            673           183                     1
+====================  ============  ======================  =================
+
+On c0a8931 it passes at both sizes. The probe's counts there, summed over
+``INSTANCE`` 1, 2 and 0, are 154 waits at 4 channels and 269 at 8, each
+across a held-off head read or a moving snapshot record, and no late west
+grant.
 
 Layout
 ------
@@ -155,18 +183,138 @@ sixth sample for the climb) all six preset runs pass on revision 2's RTL
 and synthesized netlist at both sizes, and the climb passes on its RTL at 4
 channels (65,616 events, 58.5 s).
 
+Layouts of c0a8931
+------------------
+
+After the arbiter's wait at the local turn (c0a8931) both macros of both
+revisions were laid out again from synthesis, the four runs side by side at
+8 threads each: 21 min for ``bonham_mpd`` and 50 min for ``bonham_mpd8``,
+fill and views included.
+
+==========================  =========  ==========  ==========  =========
+Flow, routed and repaired   Cells      Core fill   Setup slow  Hold fast
+==========================  =========  ==========  ==========  =========
+bonham_mpd                  104,462    63.75%      +0.181      +0.066
+bonham_mpd8                 162,235    63.61%      +0.184      +0.055
+bonham_mpd, revision 2      104,919    64.07%      +0.136      +0.059
+bonham_mpd8, revision 2     163,477    63.99%      +0.261      +0.094
+bonham_mpd8, port buffers   162,235    63.61%      +0.087      +0.053
+==========================  =========  ==========  ==========  =========
+
+``make check-views-signoff`` held the models of each layout to flat timing,
+against the specification's 100 ps: within 55 ps on the layout tool's SPEF
+and 92 ps on sign-off's for ``bonham_mpd``, 61 ps and 94 ps for its revision
+2, and 92 ps and 45 ps on sign-off's SPEF, from which their models are
+built, for ``bonham_mpd8`` and its revision 2. After the new legalization
+step ``bonham_mpd8`` gave 58 ps.
+
+``bonham_mpd``. A first whole sign-off on f96e2e4 failed its ``rebuilt``
+check at once: that commit held the new abstract and sums but not the new
+Liberty models, which fd6865e adds, and it was stopped. A start on
+fd6865e without the locked limits beside the checkout was stopped after its
+first checks. A second, on fd6865e, passed its RTL check in 2,590 s on a
+machine shared with view checks, and failed only because nothing failed any more under the pending
+row ``bonham_mpd:rtl``; it was stopped before its fault entries. With the
+row removed, ``signoff run signoff/bonham_mpd.toml --record`` on 593aca5
+gave SIGNOFF PASS with 31 checks passed in 62 min 35 s:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 626 s
+    PASS  slack        39 of 39 items passed, 670 s
+    PASS  ir           2 of 2 items passed, 2042 s
+    PASS  rtl          7 of 7 items passed, 3085 s
+    PASS  faults       7 of 7 items passed, 647 s
+    SIGNOFF PASS bonham_mpd: 31 passed; not applicable: frozen, levels, record
+
+Its figures: setup +0.240 ns and hold +0.135 ns at the slow corner, hold
++0.065 ns over all corners, 104,456 cells, 67.7% of the core in placed
+cells, clock skew 0.211 ns, port register skew 0.089 ns, IR drop 0.15%
+(1.86 mV), 131.9 mW (24.2 mW clock), mutants 26 of 30 (86.7%) and 19 of 20
+control mutants, coverage 99.1% of lines and 98.0% of branches, 8.00
+channel samples every 15 clocks. The survivors are 5, 9, 17 and 26, and
+control mutant 92, each listed in run record "Mutant survivors after the
+minimum reset".
+
+``bonham_mpd8``. The whole sign-off on 912f2bd failed its ``electrical``
+check, and was stopped after it. Its mutant run had passed, with control
+mutant 108 (``!access_write`` stuck at 1 in the logic of
+``u_reg_bridge.access_valid``) surviving.
+
+::
+
+    FAIL  electrical   18 of 19 items passed, 1741 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ahb_haddr[8]
+
+The legalization stage buffers every input, but its timing repair had
+removed the buffer on ``ahb_haddr[8]``, which then drove an ``a22oi`` cell
+directly. The stage now buffers again, after the timing repair, any input
+whose loads are not all buffers, and keeps that buffer from later repairs.
+On the other three layouts' legalized databases no input is in that state,
+so the step adds nothing there. ``bonham_mpd8`` was laid out again from
+legalization with the step, in 43 min with fill and views: slow setup
++0.087 ns and fast hold +0.053 ns at the routed repair, every input behind a
+buffer.
+
+``bonham_mpd`` revision 2. ``signoff run
+signoff/bonham_mpd_revision2.toml --record`` on 912f2bd (77 min 21 s,
+while ``bonham_mpd8`` was laid out again and other checks ran) gave SIGNOFF
+FAIL with 29 checks passed, its RTL check alone failing:
+
+::
+
+    FAIL  rtl          5 of 6 items passed, 4615 s
+            fail registers: 1893 of 9758 registers' next states differ from the RTL: g_lane[0].u_corr_lane.angle_waiting[0], ...
+            note: 5492 registers of the RTL have no partner: g_lane[0].u_corr_lane.shift_half_imag[0], ...
+            note: 5492 registers of the final netlist have no partner: g_history[0].u_history.buffer[0][0], ...
+
+The same check passed on ``bonham_mpd`` in 3,085 s, and the sign-off's own
+equivalence check (``equiv``, 6 of 6) and ``make equiv-routed`` prove
+revision 2's routed netlist equal to its RTL. Why the registers were left
+unpaired in this run was not found. Its other figures: setup +0.224 ns and
+hold +0.206 ns at the slow corner, hold +0.059 ns over all corners, 104,913
+cells, port register skew 0.101 ns, IR drop 0.11% (1.29 mV), 130.7 mW
+(23.1 mW clock), mutants 26 of 30 and 19 of 20 control mutants, coverage
+98.8% of lines and 97.6% of branches.
+
+``bonham_mpd8`` revision 2. Its whole sign-off has not run.
+``signoff run signoff/bonham_mpd8_revision2.toml --only electrical`` failed
+on one slew:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 1906 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.g_history[4].u_history.u_sram.u_macro/A_ADDR[4] 0.5981 ns (at most 0.5952)
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_core.g_history[4].u_history.u_sram.u_macro/A_ADDR[4] 0.5981 ns (at most 0.5952)
+
+The pin is 2.9 ps over on sign-off's extraction. Its driver and route were
+not read yet. Its port buffers pass, the clock roots' inverters included.
+
+Revision 2's climb past 65,535 events on the routed netlist passed at 4
+channels in 758 s (65,616 events of channel 0, 2,954,734 clocks), and its
+six preset runs passed on the routed netlist. At 8 channels the six preset
+runs pass on the RTL, the synthesized and the routed netlist, but the climb fails in
+the bench on the RTL (55.9 s) and on the routed netlist alike: 65,615 checks
+call channel 4's records unexpected, while ``EVENT_COUNT[0]`` and
+``EVENT_COUNT[4]`` read 65,616 (0x00010050) and 65,616 records of each
+channel arrived. The climb had run at 4 channels only before, and its
+expectation for the second lane's channel is the suspect; it stays in as a
+listed miss.
+
 Unchecked
 ---------
 
-- Revision 2's whole sign-offs, its climb on routed netlists and at 8
-  channels, and its views' check against flat timing.
-- The models against flat timing on the layouts other than
-  ``bonham_mpd``'s (``make check-views-signoff`` on ``bonham_mpd`` after its
-  sign-off: within 34 ps on the layout tool's SPEF and 63 ps on sign-off's,
-  PASS), the fill timing runs, the density deck and the kit's extra rules,
-  on every new GDS.
+- A whole sign-off of ``bonham_mpd8`` laid out with the port buffer step,
+  and of ``bonham_mpd8`` revision 2.
+- The fill timing runs, the density deck and the kit's extra rules, on
+  every new GDS.
+- A test that kills control mutant 108 at 8 channels.
 - The record latency bound of 410 clocks is derived, not measured.
-- The arbiter still grants a waiting west packet at the local turn in the
-  clock where the head read meets a record write, and while a waiting
-  snapshot record is ahead of a ready one; directed runs of a variant
-  without the wait showed both. The queue_head run does not reach them.
+- At 4 channels no record write of the lane met a due head read during a
+  wait in ``local_turn``: every head read held off there was held off by a
+  rotation's write. At 8 channels a lane's write held off a head read in 5
+  of 269 waits. The run's classification of the two timings reads internal
+  signals, and its idea of a ready record (frozen flags one clock late)
+  follows the design's.
+- ``local_turn`` keeps ``chain_out_tready`` high, fires each snapshot
+  channel once a round and keeps the queue shallow.
