@@ -297,9 +297,14 @@ runs pass on the RTL, the synthesized and the routed netlist, but the climb fail
 the bench on the RTL (55.9 s) and on the routed netlist alike: 65,615 checks
 call channel 4's records unexpected, while ``EVENT_COUNT[0]`` and
 ``EVENT_COUNT[4]`` read 65,616 (0x00010050) and 65,616 records of each
-channel arrived. The climb had run at 4 channels only before, and its
-expectation for the second lane's channel is the suspect; it stays in as a
-listed miss.
+channel arrived. A run of 200 events with the first mismatch printed shows
+why: channel 4's first record carries the timestamp of a sample two samples
+(15 clocks) after the lane model's first firing, with that sample's CFO and
+peak, and the later ones follow 45 clocks apart. The lane model, which does
+not hold a firing back, has no firing at those samples, so the bench's
+subsequence match of records the record unit held back finds none of them.
+At 4 channels the climb fires channel 0 alone. The run stays in as a listed
+miss until its expectation follows the lane's hold.
 
 Unchecked
 ---------
