@@ -499,7 +499,7 @@ or the placed design area.
    * - same, ``bonham_mpd8`` with the port buffer step
      - 3ee292b
      - 8
-     - routed repair (flow extraction)
+     - sign-off stopped after ``electrical`` failed (one capacitance); slacks from the flow's extraction
      - +0.087
      - 0
      - +0.053 (fast)

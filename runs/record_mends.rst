@@ -254,7 +254,18 @@ On the other three layouts' legalized databases no input is in that state,
 so the step adds nothing there. ``bonham_mpd8`` was laid out again from
 legalization with the step, in 43 min with fill and views: slow setup
 +0.087 ns and fast hold +0.053 ns at the routed repair, every input behind a
-buffer.
+buffer. Its whole sign-off on 3ee292b passed ``port_buffers`` but failed
+``electrical`` on one capacitance, and was stopped after it:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 1870 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input33576/X 316.4 fF (at most 300)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst input33576/X 316.4 fF (at most 300)
+
+``input33576`` is the input cell of ``ts_in[24]``, which the routed netlist
+holds as a ``dlygate4sd2_1`` delay cell. Which repair made it so, and why
+its load was left over the limit, was not read yet.
 
 ``bonham_mpd`` revision 2. ``signoff run
 signoff/bonham_mpd_revision2.toml --record`` on 912f2bd (77 min 21 s,
@@ -309,8 +320,8 @@ miss until its expectation follows the lane's hold.
 Unchecked
 ---------
 
-- A whole sign-off of ``bonham_mpd8`` laid out with the port buffer step,
-  and of ``bonham_mpd8`` revision 2.
+- A whole sign-off of ``bonham_mpd8`` laid out with the port buffer step
+  past its ``electrical`` check, and of ``bonham_mpd8`` revision 2.
 - The fill timing runs, the density deck and the kit's extra rules, on
   every new GDS.
 - A test that kills control mutant 108 at 8 channels.
