@@ -236,6 +236,13 @@ no effect. Unused addresses read as zero and ignore writes. Unused bits read
 as zero. All registers are in the core domain and return to their reset
 values on a core reset.
 
+Every access crosses to the core domain and back, so its data phase has wait
+states. With ``core_clk`` at 150 MHz and ``hclk`` at 50 MHz, a read that ends
+OKAY has 10 or 11 wait states and a write 8 or 9, as the phase of the two
+clocks falls. The core side issues a write only after its request has stayed
+high for three core clocks, which keeps a request word torn by a fabric reset
+out of the registers.
+
 .. list-table::
    :header-rows: 1
 

@@ -25,6 +25,11 @@ module bonham_mpd_tb;
   localparam int MAX_CASE_CONFIG = 1024;
   localparam int MAX_FRAMES = 8192;
   localparam int AHB_WAIT_LIMIT = 200;
+
+  // Wait states of an OKAY access at the specified clocks, or one more
+  localparam int AHB_READ_WAITS = 10;
+  localparam int AHB_WRITE_WAITS = 8;
+
   localparam int RESET_SETTLE_CYCLES = 4;
   localparam int STREAM_WRITE_SETTLE = 150;
 
@@ -1115,8 +1120,10 @@ module bonham_mpd_tb;
   task automatic ahb_agent_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               input logic [2:0] size, output logic [31:0] read_data, output int status);
     int waits;
+    int bridge_waits;
     bit first_error;
     bit started_in_reset;
+    bridge_waits = write ? AHB_WRITE_WAITS : AHB_READ_WAITS;
     status = AHB_ABANDONED;
     read_data = 32'h0;
     @(posedge hclk);
@@ -1170,6 +1177,9 @@ module bonham_mpd_tb;
         if (!write && status == AHB_OKAY)
           check(!$isunknown(read_data), $sformatf("AHB read data unknown at %h", address));
         if (status == AHB_OKAY) begin
+          check(waits == bridge_waits || waits == bridge_waits + 1,
+                $sformatf("AHB %s at %h ended OKAY after %0d wait states, expected %0d or %0d",
+                          write ? "write" : "read", address, waits, bridge_waits, bridge_waits + 1));
           if (waits < ahb_wait_min)
             ahb_wait_min = waits;
           if (waits > ahb_wait_max)
