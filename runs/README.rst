@@ -529,3 +529,58 @@ or the placed design area.
      - 0
      - 5,328,414 (die)
      - ``record_mends.rst``
+   * - routed limit repair, ``bonham_mpd8``
+     - eea52a3
+     - 8
+     - routed repair; two input nets buffered (330.3 and 311.5 fF read at x 1.176)
+     - +0.087 (flow)
+     - 0
+     - +0.053 (fast, flow)
+     - 13 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``
+   * - same, ``bonham_mpd8`` revision 2
+     - eea52a3
+     - 8
+     - routed repair; SRAM address net and one input net buffered
+     - +0.261 (flow)
+     - 0
+     - +0.094 (fast, flow)
+     - 17 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``
+   * - ``bonham_mpd`` revision 2, RTL check alone
+     - 157d3e2
+     - 4
+     - ``--only rtl``, passed in 1,923 s on an idle machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``record_mends.rst``
+   * - ``bonham_mpd`` revision 2, layout unchanged
+     - e696e92
+     - 4
+     - sign-off ``--record``, SIGNOFF FAIL (rtl, on a loaded machine)
+     - +0.224
+     - 0
+     - +0.059 (all corners)
+     - 1 track at global route
+     - 0
+     - 3,368,809 (die)
+     - ``record_mends.rst``
+   * - ``bonham_mpd8`` with the limit repair
+     - 314465d
+     - 8
+     - sign-off killed for memory after 20 checks passed
+     - +0.087 (flow)
+     - 0
+     - +0.053 (fast, flow)
+     - 13 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``

@@ -68,8 +68,8 @@ Run                    Checks                                                   
                        every record against the model                              17 LSB off; metric 12,519 for
                                                                                    65,535
 ``queue_head``         grant pattern at ``INSTANCE`` 1, 2 and 0 with 24 records    W W W L at 0, 1 and 2; no
-                       queued; records behind a waiting snapshot record with the  record left behind the
-                       input paused, within 2,000 clocks                           snapshot record
+                       queued; records behind a waiting snapshot record with       record left behind the
+                       the input paused, within 2,000 clocks                       snapshot record
 ``bridge_capture``     four-state run in ``make xsim``: capture registers forced   ``HOLDOFF`` read 0x78 after a
                        to mixed words at a fabric reset 0.3 ns before the edge     torn write
 =====================  ==========================================================  ==============================
@@ -316,6 +316,105 @@ not hold a firing back, has no firing at those samples, so the bench's
 subsequence match of records the record unit held back finds none of them.
 At 4 channels the climb fires channel 0 alone. The run stays in as a listed
 miss until its expectation follows the lane's hold.
+
+Limits on the slow corner's wires
+---------------------------------
+
+``input33576``, the cell on ``ts_in[24]``'s input net of ``bonham_mpd8``,
+was an ``sg13g2_buf_2`` after legalization and an ``sg13g2_dlygate4sd2_1``
+after global routing, where hold repair made it a delay cell. It drives the
+1.1 mm from the west pins to the timestamp register at the east pins. The
+routed repair judges slew and capacitance on nominal wires: its log read
+"pins at or over limits 0", while the flow's own report on wires scaled to
+the slow corner (capacitance x 1.12) showed the pin over, 0.31 pF against
+0.30. Revision 2's SRAM address pin at 8 channels is the same case on a
+slew limit. The routed repair hook (eea52a3) now reads the wires with the
+slow corner's capacitance and 5% more, lists every net over a slew or
+capacitance limit, puts an ``sg13g2_buf_4`` beside each net's driver and
+routes the changed nets. Passing ``-cap_margin`` and ``-slew_margin`` to the
+repair's own design repair was tried first and changed nothing, because
+that repair runs only where a nominal limit is broken.
+
+===========================  ===================================  ============  ==========  =========
+Layout                       Nets over a limit (flow, x 1.176)    Router DRC    Setup slow  Hold fast
+===========================  ===================================  ============  ==========  =========
+bonham_mpd                   none; routed DEF bit-identical       0             +0.181      +0.066
+bonham_mpd8                  ``ts_in[24]`` 330.3 fF,              0             +0.087      +0.053
+                             ``ts_in[26]`` 311.5 fF (limit 300)
+bonham_mpd, revision 2       none; routed DEF bit-identical       0             +0.136      +0.059
+bonham_mpd8, revision 2      ``A_ADDR[4]`` of ``history[4]``      0             +0.261      +0.094
+                             0.6193 ns (limit 0.5952),
+                             ``input33774`` 304.3 fF
+===========================  ===================================  ============  ==========  =========
+
+After buffering, the same reading finds no net over a limit on either
+8-channel layout. The flow's setup and hold figures did not move. The
+4-channel layouts' GDS, netlists and SPEFs equal the committed sums
+(``make check-sums``), so their views are unchanged.
+
+RTL check of revision 2. ``signoff run signoff/bonham_mpd_revision2.toml
+--only rtl`` on 157d3e2, on an idle machine, passed the check in 1,923 s,
+with 2,115 of 47,034 compare points resting on 20,000 random cycles, and
+failed only because nothing failed under its pending row. In the failed run
+the check's first reading of the RTL had stopped at its time-out after an
+hour, on a loaded machine, and its fallback reading pairs none of the
+history buffers' registers. The sign-off settings now give every tool twice
+the time-out (patience 16, e696e92).
+
+Revision 2's climb at 8 channels. Printing the expected and the received
+records of a 120-event run shows that channel 4's first record matches the
+lane model and its second comes two samples (15 clocks) after the model's
+second firing; the later ones follow 45 clocks apart. The merge takes
+channel 0's record of the first firing first, so channel 4 is not yet armed
+when its holdoff of 6 samples ends, and the input passes the plateau test
+only every second sample. The specification leaves a record's queueing
+time free within 410 clocks, so the lane model cannot place such a firing.
+The climb now runs at HOLDOFF 8 at 8 channels (6 at 4) and checks every
+record and count exactly (1465b1b). Runs of 300 events on the RTL pass at
+both sizes. On the routed netlists the six preset runs pass at both sizes,
+and the climb passed at 4 channels in 723 s (65,616 events, 2,954,734
+clocks).
+
+Control mutant 108. The bench now checks the wait states of every OKAY
+access against the interface specification's figures, 10 or 11 for a read
+and 8 or 9 for a write (1465b1b). On the RTL every access of the thirteen
+runs at both sizes gave 10 and 8. With the mutant (``'!access_write'``
+stuck at 1 in ``u_reg_bridge.access_valid``) every write ends after 7, and
+``config`` and ``workload`` fail at both sizes.
+
+Sign-offs after the limit repair
+--------------------------------
+
+``bonham_mpd`` revision 2. ``signoff run signoff/bonham_mpd_revision2.toml
+--record`` on e696e92 ran from 10:37 to 13:25 (10,012 s), while
+``bonham_mpd8``'s sign-off, both 8-channel layouts' prerequisites and the
+8-channel climb shared the machine. It gave SIGNOFF FAIL with 29 checks
+passed and the RTL check failing exactly as on 912f2bd:
+
+::
+
+    FAIL  rtl          5 of 6 items passed, 10012 s
+            fail registers: 1893 of 9758 registers' next states differ from the RTL: g_lane[0].u_corr_lane.angle_waiting[0], ...
+            note: 5492 registers of the RTL have no partner: g_lane[0].u_corr_lane.shift_half_imag[0], ...
+
+Its first proof started at 11:34 and a second, with a higher conflict
+limit, at 12:18; neither ended in time, and the check then fell back to a
+reading of the RTL that pairs none of the history buffers' registers. Run
+alone on an idle machine the same check passed in 1,923 s (above), so the
+doubled time-outs of e696e92 did not save it on a loaded machine. The
+layout is the one that check passed on (its GDS, netlist and SPEF equal the
+committed sums). The other figures equal those of the run on 912f2bd:
+setup +0.224 ns and hold +0.059 ns over all corners, slew within 0.288 ns
+of the SRAM pins' 0.5952 ns, IR drop 0.11% (1.29 mV), 130.7 mW, mutants 26
+of 30 and 19 of 20, coverage 98.8% of lines and 97.6% of branches.
+
+``bonham_mpd8``. The first ``signoff run signoff/bonham_mpd8.toml --record``
+on 314465d was killed by the kernel's out-of-memory killer at 13:17, 49
+minutes in, while the revision 2 sign-off's RTL check, the clock report of
+the 8-channel revision 2 and the sign-off's own DRC and LVS held the rest
+of the machine's 47 GB. Twenty checks had passed, ``electrical`` with 19
+of 19 items among them, and the mutant run caught control mutant 108 with
+``test=config``. It was started again alone.
 
 Unchecked
 ---------
