@@ -584,3 +584,14 @@ or the placed design area.
      - 0
      - 5,328,414 (die)
      - ``record_mends.rst``
+   * - same, second run alone
+     - 314465d
+     - 8
+     - sign-off ``--record``: 28 checks passed; RTL check fell back to its second reading (patience 16)
+     - +0.087 (flow)
+     - 0
+     - +0.053 (fast, flow)
+     - 13 tracks at global route
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``

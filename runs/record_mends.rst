@@ -414,16 +414,31 @@ minutes in, while the revision 2 sign-off's RTL check, the clock report of
 the 8-channel revision 2 and the sign-off's own DRC and LVS held the rest
 of the machine's 47 GB. Twenty checks had passed, ``electrical`` with 19
 of 19 items among them, and the mutant run caught control mutant 108 with
-``test=config``. It was started again alone.
+``test=config``. It was started again alone at 13:38, on the same commit.
+By 14:40 it had passed 28 checks, ``rtl`` and the checks that follow it
+left. Its RTL check read the RTL at 13:43, ran a first proof and then a
+second with a higher conflict limit from 14:40 to 15:30, and then turned to
+the fallback reading of the RTL (``read_slang-optimised``), the step that
+paired none of the history buffers' registers in revision 2's runs. The run
+had not ended at 15:42, when this was written.
+
+Patience. With patience 8 the RTL check of revision 2, alone on an idle
+machine, ran one proof and passed. With patience 16 it ran a second, longer
+proof and then fell back, on a loaded machine (revision 2) and alone
+(``bonham_mpd8``) alike. The sign-off settings are back at patience 8, and
+a sign-off is to run alone.
 
 Unchecked
 ---------
 
-- A whole sign-off of ``bonham_mpd8`` laid out with the port buffer step
-  past its ``electrical`` check, and of ``bonham_mpd8`` revision 2.
+- A whole sign-off of each layout, alone, at patience 8, on the current
+  commit: none has run. ``bonham_mpd`` last passed on 593aca5, before the
+  bench's wait-state check.
+- The clock report, equivalence proof, scan shift and four-state runs of
+  ``bonham_mpd8`` revision 2 on its new routed netlist (stopped to free
+  memory for a sign-off, not run again).
 - The fill timing runs, the density deck and the kit's extra rules, on
   every new GDS.
-- A test that kills control mutant 108 at 8 channels.
 - The record latency bound of 410 clocks is derived, not measured.
 - At 4 channels no record write of the lane met a due head read during a
   wait in ``local_turn``: every head read held off there was held off by a

@@ -1,8 +1,9 @@
 # bonham_mpd sign-off settings shared by both register revisions
 include = "signoff/bonham_mpd.limits.toml"
-# Time-outs three times the default, and then eight times, stopped the RTL check's first reading of the RTL on a
-# loaded machine, and its fallback reading then paired none of the history buffers' registers
-patience = 16
+# Time-outs three times the default stopped the RTL check's first reading of the RTL on a loaded machine, and its
+# fallback reading then paired none of the history buffers' registers. At sixteen times the check spent its time
+# on a longer proof and fell back all the same, so eight it is; run the sign-off alone.
+patience = 8
 
 # The kit's extra rules run in a configuration of their own, alone, as the release notes record; a release
 # leaves them out above 10,000 cells
