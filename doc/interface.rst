@@ -239,7 +239,9 @@ values on a core reset.
 Every access crosses to the core domain and back, so its data phase has wait
 states. With ``core_clk`` at 150 MHz and ``hclk`` at 50 MHz, a read that ends
 OKAY has 10 or 11 wait states and a write 8 or 9, as the phase of the two
-clocks falls. The core side issues a write only after its request has stayed
+clocks falls. An access whose address phase is in the last data cycle of a
+write, or in the cycle after it, waits for the write's handshake to return
+and can have up to 13 wait states (read) or 10 (write). The core side issues a write only after its request has stayed
 high for three core clocks, which keeps a request word torn by a fabric reset
 out of the registers.
 

@@ -26,9 +26,13 @@ module bonham_mpd_tb;
   localparam int MAX_FRAMES = 8192;
   localparam int AHB_WAIT_LIMIT = 200;
 
-  // Wait states of an OKAY access at the specified clocks, or one more
+  // Wait states of an OKAY access at the specified clocks, or one more (interface specification, Registers)
   localparam int AHB_READ_WAITS = 10;
   localparam int AHB_WRITE_WAITS = 8;
+  // Most wait states of an access whose address phase is in the last data cycle of a write or in the cycle after it:
+  // it waits for the write's handshake to return
+  localparam int AHB_READ_WAITS_AFTER_WRITE = 13;
+  localparam int AHB_WRITE_WAITS_AFTER_WRITE = 10;
 
   localparam int RESET_SETTLE_CYCLES = 4;
   localparam int STREAM_WRITE_SETTLE = 150;
@@ -940,6 +944,8 @@ module bonham_mpd_tb;
   bit ahb_data_phase = 0;
   int ahb_wait_min = 1 << 30;
   int ahb_wait_max = 0;
+  // The hclk edge that ended the data phase of the last write
+  realtime ahb_write_end_time = -1.0e9;
   bit ahb_error_first = 0;
   int ahb_errors_seen = 0;
   int ahb_accesses = 0;
@@ -1121,6 +1127,8 @@ module bonham_mpd_tb;
                               input logic [2:0] size, output logic [31:0] read_data, output int status);
     int waits;
     int bridge_waits;
+    int bridge_waits_max;
+    realtime address_end_time;
     bit first_error;
     bit started_in_reset;
     bridge_waits = write ? AHB_WRITE_WAITS : AHB_READ_WAITS;
@@ -1146,8 +1154,10 @@ module bonham_mpd_tb;
         ahb_idle();
         return;
       end
-      if (ahb_hreadyout === 1'b1)
+      if (ahb_hreadyout === 1'b1) begin
+        address_end_time = $realtime;
         break;
+      end
       waits++;
       if (waits > AHB_WAIT_LIMIT) begin
         fail("AHB address phase never taken");
@@ -1177,14 +1187,22 @@ module bonham_mpd_tb;
         if (!write && status == AHB_OKAY)
           check(!$isunknown(read_data), $sformatf("AHB read data unknown at %h", address));
         if (status == AHB_OKAY) begin
-          check(waits == bridge_waits || waits == bridge_waits + 1,
-                $sformatf("AHB %s at %h ended OKAY after %0d wait states, expected %0d or %0d",
-                          write ? "write" : "read", address, waits, bridge_waits, bridge_waits + 1));
+          // An address phase in the write's last data cycle ends at the same edge as that cycle, one in the cycle
+          // after it an hclk period later
+          if (address_end_time - ahb_write_end_time < 1.5 * hclk_period)
+            bridge_waits_max = write ? AHB_WRITE_WAITS_AFTER_WRITE : AHB_READ_WAITS_AFTER_WRITE;
+          else
+            bridge_waits_max = bridge_waits + 1;
+          check(waits >= bridge_waits && waits <= bridge_waits_max,
+                $sformatf("AHB %s at %h ended OKAY after %0d wait states, expected %0d to %0d",
+                          write ? "write" : "read", address, waits, bridge_waits, bridge_waits_max));
           if (waits < ahb_wait_min)
             ahb_wait_min = waits;
           if (waits > ahb_wait_max)
             ahb_wait_max = waits;
         end
+        if (write)
+          ahb_write_end_time = $realtime;
         if (status == AHB_ERROR) begin
           ahb_errors_seen++;
           check(first_error, $sformatf("AHB ERROR at %h without its first cycle", address));
