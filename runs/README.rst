@@ -595,3 +595,36 @@ or the placed design area.
      - 0
      - 5,328,414 (die)
      - ``record_mends.rst``
+   * - ``bonham_mpd`` revision 2, whole run alone
+     - 1757f7f
+     - 4
+     - sign-off ``--record``: SIGNOFF PASS, 30 checks, 64 min 17 s
+     - +0.224
+     - 0
+     - +0.059 (all corners)
+     -
+     - 0
+     - 3,368,809 (die)
+     - ``record_mends.rst``
+   * - ``bonham_mpd8``, whole run
+     - 1757f7f
+     - 8
+     - sign-off ``--record``: 28 checks passed; RTL check fell back, stopped before a verdict
+     - +0.172
+     - 0
+     - +0.054 (all corners)
+     -
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``
+   * - ``bonham_mpd``, whole run alone
+     - 1757f7f
+     - 4
+     - sign-off ``--record``: SIGNOFF PASS, 31 checks, 74 min 29 s
+     - +0.240
+     - 0
+     - +0.065 (all corners)
+     -
+     - 0
+     - 3,368,809 (die)
+     - ``record_mends.rst``

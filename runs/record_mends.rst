@@ -428,17 +428,164 @@ proof and then fell back, on a loaded machine (revision 2) and alone
 (``bonham_mpd8``) alike. The sign-off settings are back at patience 8, and
 a sign-off is to run alone.
 
+Whole sign-offs on 1757f7f
+--------------------------
+
+On 2026-12-26 the four layouts were built again from synthesis on this
+machine, two and then four ``make`` runs side by side at eight threads
+(``gds views check-sums check-views-signoff check-lef``, the routed
+picture, ``check-floorplan check-supply check-route clock-routed
+equiv-routed scan-routed xsim``), revision 1 on a checkout of 874d90e and
+revision 2 on 132c7c3, whose layout inputs are the same. Every step passed.
+Each layout's GDS, netlist and SPEFs equal the sums committed in ``views/``
+and ``views/revision2/``, so the layouts are those whose views are
+committed. The 4-channel builds took 42 min each and the 8-channel ones
+52 min, with at most 6.9 GB resident in one build.
+
+132c7c3 sets the bench's bound for an access that follows a write, and
+1757f7f empties ``signoff/pending``. On a checkout of 1757f7f, ``signoff
+run signoff/CONFIG.toml --record`` then ran for each layout, one at a time,
+each after the prerequisites named below:
+
+============================  ==================  ==============================  ============================================================
+Layout                        Prerequisites       Run                             Verdict
+============================  ==================  ==============================  ============================================================
+``bonham_mpd`` revision 2     all                 02:06 to 03:10 (64 min 17 s)    SIGNOFF PASS, 30 checks passed
+``bonham_mpd8``               all                 03:43, stopped at 04:51         none; 28 checks passed, ``rtl`` fell back
+``bonham_mpd``                sums, four-state    04:51 to 06:06 (74 min 29 s)    SIGNOFF PASS, 31 checks passed
+``bonham_mpd8`` revision 2    sums                from 06:06                      no verdict when this was written
+============================  ==================  ==============================  ============================================================
+
+"All" is every prerequisite of ``make signoff`` but the sign-off itself, run
+again in the sign-off checkout. For the last two layouts, whose other
+prerequisites had passed in the builds above, only the view sums and (for
+``bonham_mpd``) the four-state runs were run again.
+
+``bonham_mpd`` revision 2 ran first, from 02:06 to 03:10 (64 min 17 s).
+For its first 17 minutes ``make fill-float`` of ``bonham_mpd`` ran beside
+it, and then the same of revision 2 at the lowest priority. It gave SIGNOFF
+PASS with 30 checks passed (``frozen``, ``levels``, ``faults`` and
+``record`` not applicable; the figures it wrote equal those already in
+``runs/signoff.csv``). Its RTL check passed in 3,838 s with 1,550 of
+47,031 compare points resting on 20,000 random cycles. Memory in use on
+the machine peaked at 26.8 GB (one-minute samples).
+
+``bonham_mpd8`` ran from 03:43, after its prerequisites had passed again
+in the same checkout. By 04:16 it had passed 28 checks, among them
+``slack`` (setup +0.172 ns at the slow corner, hold +0.054 ns over all
+corners), ``electrical``, ``drc``, ``lvs`` and ``mutants`` (30 of 30 and
+20 of 20); memory in use peaked at 39.4 GB. Its RTL check read the RTL at
+03:45 and ran its proof calls from about 04:01. One call, at a conflict
+limit of 5,000, ran from 04:18 until the check turned at 04:43 to its
+fallback reading of the RTL (``read_slang-optimised``), the reading that
+paired none of the history buffers' registers in the earlier failed runs.
+By 04:50 that reading's first call had written 7.7 MB of counterexamples.
+The run was stopped at 04:51, before a verdict, to give the machine to the
+next layout; from 04:35 ``make fill-float`` of ``bonham_mpd8`` had run
+beside it at the lowest priority, after the proof call had started.
+
+``bonham_mpd`` ran alone from 04:51 to 06:06 (74 min 29 s) and gave SIGNOFF
+PASS with 31 checks passed, ``faults`` (7 of 7) among them: setup +0.240 ns
+at the slow corner, hold +0.065 ns over all corners, 104,456 cells, IR drop
+0.15% (1.86 mV), 131.9 mW (24.2 mW clock), coverage 99.1% of lines and
+98.0% of branches, mutants 26 of 30 and 19 of 20. Its RTL check passed in
+4,179 s, with 1,562 of 46,647 compare points resting on random cycles. Its
+proof calls at a conflict limit of 5,000 ran from 05:18 to 05:40 and from
+05:40 to 05:44, then one at 3,000 to 05:56. Memory in use peaked at 25.4
+GB. Its figures equal those of its run on 593aca5, and the figures it wrote
+equal those already in ``runs/signoff.csv``.
+
+``bonham_mpd8`` revision 2 started at 06:06; it had not ended when this was written.
+
+Mutant survivors. At 4 channels five mutants survive in each revision, the same
+five as in the draw of 593aca5: numbered 5, 9, 17, 26 and 92 in
+``bonham_mpd``'s draw and 6, 9, 17, 27 and 92 in revision 2's
+(``cfg_bus``'s ``send_valid``, ``u_pfb.line`` and the bridge's second
+synchronizer stage without reset, ``u_accumulate_gate``'s clock inverted at
+one clock gate, and ``pop && words_sent == 9'd255`` stuck at 0 in
+``history[2]``'s ``streaming``). In ``bonham_mpd8``'s run all 30 and all 20
+were caught.
+
+Release checks on the new GDS files
+-----------------------------------
+
+Density. ``make density-estimate`` (merged drawn and fill shapes of each
+layer over the outline) on the four GDS files:
+
+=========  =====================================  ===========  ===========  ===========  ===========
+Layer      Global bars                            ``bonham_``  ``bonham_``  revision 2,  revision 2,
+                                                  ``mpd``      ``mpd8``     4 ch         8 ch
+=========  =====================================  ===========  ===========  ===========  ===========
+Activ      35% to 55% (AFil.g, AFil.g1)           35.73%       36.04%       35.78%       36.16%
+GatPoly    at least 15% (GFil.g)                  17.76%       17.70%       17.70%       17.64%
+Metal1     35% to 60% (M1.j, M1.k)                44.12%       44.25%       44.01%       44.04%
+Metal2     35% to 60% (M2.j, M2.k)                34.92%       34.03%       34.70%       34.02%
+Metal3     35% to 60% (M3.j, M3.k)                33.97%       34.04%       34.45%       34.49%
+Metal4     35% to 60% (M4.j, M4.k)                35.24%       35.87%       35.00%       35.09%
+Metal5     35% to 60% (M5.j, M5.k)                37.85%       37.74%       38.46%       37.97%
+TopMetal1  25% to 70% (TM1.c, TM1.d)              35.30%       35.85%       36.02%       36.11%
+TopMetal2  25% to 70% (TM2.c, TM2.d)              0.00%        0.00%        0.00%        0.00%
+=========  =====================================  ===========  ===========  ===========  ===========
+
+Metal2 and Metal3 are under the kit's global minimum of 35% on all four, by
+0.08 to 1.03 points; release 2.0.2's GDS files read 36.22% and 36.43%
+(4 channels) and 35.30% and 35.48% (8 channels) on the same estimate. The
+fill settings are those of release 2.0.2, and the mended layouts' routing
+leaves them less room on those layers. The estimate read 0.26 points above
+the deck on Metal2 of an older fill, so the deck is expected to fail M2.j
+and M3.j on each. The density deck itself (``make density-check``) did not
+run on these files, nor did the kit's extra rules (``make extra-rules``):
+either takes a whole DRC run, and the machine was kept for the sign-offs.
+
+Fill and timing. ``make fill-timing`` (sign-off's parasitics, slack and
+clocks with every fill piece as a grounded wire, an upper bound of the
+fill's effect) and ``make fill-float`` (the models and the clock report on
+the layout tool's extraction with the fill as floating fill) ran as
+follows. The fill timing target reads revision 1's configuration, so it has
+no run for revision 2.
+
+=====================================  ==================  ==================  ==================
+Figure                                 ``bonham_mpd``      ``bonham_mpd8``     revision 2, 4 ch
+=====================================  ==================  ==================  ==================
+Grounded: setup, slow corner           +0.055 ns           +0.023 ns           no run
+Grounded: hold, all corners            +0.072 ns           +0.066 ns           no run
+Grounded: core clock, slow corner      2.302 ns, 0.200 ns  2.348 ns, 0.264 ns  no run
+Grounded: models against flat timing   305 ps (fails)      180 ps (fails)      no run
+Floating: models against flat timing   187 ps (fails)      110 ps (fails)      90 ps
+Floating: core clock, slow corner      2.260 ns, 0.218 ns  2.310 ns, 0.271 ns  2.145 ns, 0.193 ns
+=====================================  ==================  ==================  ==================
+
+
+Clock figures are the latest insertion delay and the skew. With the fill
+grounded, the models' worst arcs are the ``shift`` mode's ``hresetn`` to
+``hclk`` maximum delay (305 ps and 180 ps at the slow corner) and the
+clock to ``scan_out`` arcs (140 ps and 133 ps). With the fill floating,
+``bonham_mpd`` misses at the same ``hresetn`` arc: model 36.287 ns, flat
+36.101 ns at the slow corner (187 ps) and 111 ps at the typical corner,
+where the extraction without fill gives 36.274 ns (13 ps); ``bonham_mpd8``
+misses there by 110 ps at the slow corner. The fill moves
+that arc's flat figure by 173 ps. The fill keeps off the ``core_rst_n`` tree (0.6 um on
+its own layer, 0.3 um above and below) but ``hresetn``'s tree only at the
+kit's spacing, as a quiet port. Revision 2's worst floating arc is
+``core_rst_n``'s, 90 ps. Keeping the fill off ``hresetn``'s tree as well
+costs Metal2 and Metal3, which are already under their minimum (above), so
+the fill has to win that density back elsewhere; neither change was made
+here, since it gives every layout a new GDS and takes its sign-off again.
+
 Unchecked
 ---------
 
-- A whole sign-off of each layout, alone, at patience 8, on the current
-  commit: none has run. ``bonham_mpd`` last passed on 593aca5, before the
-  bench's wait-state check.
-- The clock report, equivalence proof, scan shift and four-state runs of
-  ``bonham_mpd8`` revision 2 on its new routed netlist (stopped to free
-  memory for a sign-off, not run again).
-- The fill timing runs, the density deck and the kit's extra rules, on
-  every new GDS.
+- ``bonham_mpd8`` of the mended RTL has no SIGNOFF PASS: at patience 8 its
+  RTL check does not end its proof within the time-outs and falls back to
+  the reading that pairs none of the history buffers' registers. Which
+  compare points its proof calls held was not read.
+- ``bonham_mpd8`` revision 2: its whole run on 1757f7f had not ended when this was written.
+- The density deck and the kit's extra rules on the four new GDS files;
+  the project's density estimate puts Metal2 and Metal3 under 35% on all
+  four.
+- The fill timing run with grounded fill for revision 2 (its make target
+  reads revision 1's configuration).
+- A clean-clone run of ``.ci/run`` on the commits after 874d90e.
 - The record latency bound of 410 clocks is derived, not measured.
 - At 4 channels no record write of the lane met a due head read during a
   wait in ``local_turn``: every head read held off there was held off by a
