@@ -628,3 +628,14 @@ or the placed design area.
      - 0
      - 3,368,809 (die)
      - ``record_mends.rst``
+   * - ``bonham_mpd8`` revision 2, whole run
+     - 1757f7f
+     - 8
+     - sign-off ``--record``: 27 checks passed; coverage ERROR (null handle in the coverage build), RTL check fell back, stopped before a verdict
+     - +0.341
+     - 0
+     - +0.090 (all corners)
+     -
+     - 0
+     - 5,328,414 (die)
+     - ``record_mends.rst``

@@ -440,7 +440,7 @@ revision 2 on 132c7c3, whose layout inputs are the same. Every step passed.
 Each layout's GDS, netlist and SPEFs equal the sums committed in ``views/``
 and ``views/revision2/``, so the layouts are those whose views are
 committed. The 4-channel builds took 42 min each and the 8-channel ones
-52 min, with at most 6.9 GB resident in one build.
+52 min; the largest process of a build held 6.9 GB.
 
 132c7c3 sets the bench's bound for an access that follows a write, and
 1757f7f empties ``signoff/pending``. On a checkout of 1757f7f, ``signoff
@@ -453,7 +453,7 @@ Layout                        Prerequisites       Run                           
 ``bonham_mpd`` revision 2     all                 02:06 to 03:10 (64 min 17 s)    SIGNOFF PASS, 30 checks passed
 ``bonham_mpd8``               all                 03:43, stopped at 04:51         none; 28 checks passed, ``rtl`` fell back
 ``bonham_mpd``                sums, four-state    04:51 to 06:06 (74 min 29 s)    SIGNOFF PASS, 31 checks passed
-``bonham_mpd8`` revision 2    sums                from 06:06                      no verdict when this was written
+``bonham_mpd8`` revision 2    sums                06:06, stopped at 07:15         none; 27 checks passed, ``coverage`` ERROR, ``rtl`` fell back
 ============================  ==================  ==============================  ============================================================
 
 "All" is every prerequisite of ``make signoff`` but the sign-off itself, run
@@ -461,14 +461,14 @@ again in the sign-off checkout. For the last two layouts, whose other
 prerequisites had passed in the builds above, only the view sums and (for
 ``bonham_mpd``) the four-state runs were run again.
 
-``bonham_mpd`` revision 2 ran first, from 02:06 to 03:10 (64 min 17 s).
-For its first 17 minutes ``make fill-float`` of ``bonham_mpd`` ran beside
-it, and then the same of revision 2 at the lowest priority. It gave SIGNOFF
-PASS with 30 checks passed (``frozen``, ``levels``, ``faults`` and
+``bonham_mpd`` revision 2 ran first, from 02:06 to 03:10 (64 min 17 s). For
+its first 17 minutes ``make fill-float`` of ``bonham_mpd`` ran beside it,
+and then, to 02:35, the same of revision 2 at the lowest priority. It gave
+SIGNOFF PASS with 30 checks passed (``frozen``, ``levels``, ``faults`` and
 ``record`` not applicable; the figures it wrote equal those already in
-``runs/signoff.csv``). Its RTL check passed in 3,838 s with 1,550 of
-47,031 compare points resting on 20,000 random cycles. Memory in use on
-the machine peaked at 26.8 GB (one-minute samples).
+``runs/signoff.csv``). Its RTL check passed in 3,838 s with 1,550 of 47,031
+compare points resting on 20,000 random cycles. Memory in use on the machine
+peaked at 26.8 GB (one-minute samples).
 
 ``bonham_mpd8`` ran from 03:43, after its prerequisites had passed again
 in the same checkout. By 04:16 it had passed 28 checks, among them
@@ -484,27 +484,37 @@ The run was stopped at 04:51, before a verdict, to give the machine to the
 next layout; from 04:35 ``make fill-float`` of ``bonham_mpd8`` had run
 beside it at the lowest priority, after the proof call had started.
 
-``bonham_mpd`` ran alone from 04:51 to 06:06 (74 min 29 s) and gave SIGNOFF
-PASS with 31 checks passed, ``faults`` (7 of 7) among them: setup +0.240 ns
-at the slow corner, hold +0.065 ns over all corners, 104,456 cells, IR drop
-0.15% (1.86 mV), 131.9 mW (24.2 mW clock), coverage 99.1% of lines and
-98.0% of branches, mutants 26 of 30 and 19 of 20. Its RTL check passed in
-4,179 s, with 1,562 of 46,647 compare points resting on random cycles. Its
-proof calls at a conflict limit of 5,000 ran from 05:18 to 05:40 and from
-05:40 to 05:44, then one at 3,000 to 05:56. Memory in use peaked at 25.4
-GB. Its figures equal those of its run on 593aca5, and the figures it wrote
-equal those already in ``runs/signoff.csv``.
+``bonham_mpd`` ran from 04:51 to 06:06 (74 min 29 s) and gave SIGNOFF PASS
+with 31 checks passed, ``faults`` (7 of 7) among them: setup +0.240 ns at
+the slow corner, hold +0.065 ns over all corners, 104,456 cells, IR drop
+0.15% (1.86 mV), 131.9 mW (24.2 mW clock), coverage 99.1% of lines and 98.0%
+of branches, mutants 26 of 30 and 19 of 20. Its RTL check passed in 4,179 s,
+with 1,562 of 46,647 compare points resting on random cycles. Its proof
+calls at a conflict limit of 5,000 ran from 05:18 to 05:40 and from 05:40 to
+05:44, then one at 3,000 to 05:56. Memory in use peaked at 25.4 GB. Until
+05:26 ``make fill-float`` of ``bonham_mpd8`` revision 2 ran beside it at the
+lowest priority. Its figures equal those of its run on 593aca5, and the
+figures it wrote equal those already in ``runs/signoff.csv``.
 
-``bonham_mpd8`` revision 2 started at 06:06; it had not ended when this was written.
+``bonham_mpd8`` revision 2 ran from 06:06, after the view sums had passed
+again. By 06:45 it had passed 27 checks, among them ``slack`` (setup +0.341
+ns at the slow corner, hold +0.090 ns over all corners), ``electrical``,
+``drc``, ``lvs`` and ``mutants`` (30 of 30 and 20 of 20); memory in use
+peaked at 42.5 GB. Its coverage check gave ERROR after 149 s: the
+``workload`` run of the coverage build stopped with "Null pointer
+dereferenced" at line 759 of the patched testbench (the test of
+``west_expect[0]`` in the packet checker), 3,999 cycles in, while the bench
+check's build of the same runs passed 16 of 16. Its RTL check ran a proof
+call at a conflict limit of 5,000 from 06:45 and turned to the fallback
+reading at 07:10. The run was stopped at 07:15, before a verdict.
 
-Mutant survivors. At 4 channels five mutants survive in each revision, the same
-five as in the draw of 593aca5: numbered 5, 9, 17, 26 and 92 in
-``bonham_mpd``'s draw and 6, 9, 17, 27 and 92 in revision 2's
-(``cfg_bus``'s ``send_valid``, ``u_pfb.line`` and the bridge's second
-synchronizer stage without reset, ``u_accumulate_gate``'s clock inverted at
-one clock gate, and ``pop && words_sent == 9'd255`` stuck at 0 in
-``history[2]``'s ``streaming``). In ``bonham_mpd8``'s run all 30 and all 20
-were caught.
+Mutant survivors. At 4 channels five mutants survive in each revision, the
+same five as in the draw of 593aca5: numbered 5, 9, 17, 26 and 92 in
+``bonham_mpd``'s draw and 6, 9, 17, 27 and 92 in revision 2's (``cfg_bus``'s
+``send_valid``, ``u_pfb.line`` and the bridge's second synchronizer stage
+without reset, ``u_accumulate_gate``'s clock inverted at one clock gate, and
+``pop && words_sent == 9'd255`` stuck at 0 in ``history[2]``'s
+``streaming``). In both 8-channel runs all 30 and all 20 were caught.
 
 Release checks on the new GDS files
 -----------------------------------
@@ -544,17 +554,16 @@ the layout tool's extraction with the fill as floating fill) ran as
 follows. The fill timing target reads revision 1's configuration, so it has
 no run for revision 2.
 
-=====================================  ==================  ==================  ==================
-Figure                                 ``bonham_mpd``      ``bonham_mpd8``     revision 2, 4 ch
-=====================================  ==================  ==================  ==================
-Grounded: setup, slow corner           +0.055 ns           +0.023 ns           no run
-Grounded: hold, all corners            +0.072 ns           +0.066 ns           no run
-Grounded: core clock, slow corner      2.302 ns, 0.200 ns  2.348 ns, 0.264 ns  no run
-Grounded: models against flat timing   305 ps (fails)      180 ps (fails)      no run
-Floating: models against flat timing   187 ps (fails)      110 ps (fails)      90 ps
-Floating: core clock, slow corner      2.260 ns, 0.218 ns  2.310 ns, 0.271 ns  2.145 ns, 0.193 ns
-=====================================  ==================  ==================  ==================
-
+======================================  ====================  ====================  ====================  ====================
+Figure                                  ``bonham_mpd``        ``bonham_mpd8``       revision 2, 4 ch      revision 2, 8 ch
+======================================  ====================  ====================  ====================  ====================
+Grounded: setup, slow corner            +0.055 ns             +0.023 ns             no run                no run
+Grounded: hold, all corners             +0.072 ns             +0.066 ns             no run                no run
+Grounded: core clock, slow corner       2.302 ns, 0.200 ns    2.348 ns, 0.264 ns    no run                no run
+Grounded: models against flat timing    305 ps (fails)        180 ps (fails)        no run                no run
+Floating: models against flat timing    187 ps (fails)        110 ps (fails)        90 ps                 96 ps
+Floating: core clock, slow corner       2.260 ns, 0.218 ns    2.310 ns, 0.271 ns    2.145 ns, 0.193 ns    2.306 ns, 0.228 ns
+======================================  ====================  ====================  ====================  ====================
 
 Clock figures are the latest insertion delay and the skew. With the fill
 grounded, the models' worst arcs are the ``shift`` mode's ``hresetn`` to
@@ -566,8 +575,8 @@ where the extraction without fill gives 36.274 ns (13 ps); ``bonham_mpd8``
 misses there by 110 ps at the slow corner. The fill moves
 that arc's flat figure by 173 ps. The fill keeps off the ``core_rst_n`` tree (0.6 um on
 its own layer, 0.3 um above and below) but ``hresetn``'s tree only at the
-kit's spacing, as a quiet port. Revision 2's worst floating arc is
-``core_rst_n``'s, 90 ps. Keeping the fill off ``hresetn``'s tree as well
+kit's spacing, as a quiet port. Revision 2's worst floating arcs are
+``core_rst_n``'s, 90 ps, and ``scan_in[0]``'s, 96 ps. Keeping the fill off ``hresetn``'s tree as well
 costs Metal2 and Metal3, which are already under their minimum (above), so
 the fill has to win that density back elsewhere; neither change was made
 here, since it gives every layout a new GDS and takes its sign-off again.
@@ -579,7 +588,7 @@ Unchecked
   RTL check does not end its proof within the time-outs and falls back to
   the reading that pairs none of the history buffers' registers. Which
   compare points its proof calls held was not read.
-- ``bonham_mpd8`` revision 2: its whole run on 1757f7f had not ended when this was written.
+- ``bonham_mpd8`` revision 2: 27 checks passed in its whole run on 1757f7f; its coverage check gave ERROR and its RTL check fell back as ``bonham_mpd8``'s did.
 - The density deck and the kit's extra rules on the four new GDS files;
   the project's density estimate puts Metal2 and Metal3 under 35% on all
   four.
