@@ -506,9 +506,14 @@ dereferenced" at line 759 of the patched testbench (the test of
 ``west_expect[0]`` in the packet checker), 3,999 cycles in, while the bench
 check's build of the same runs passed 16 of 16. Run again by hand with the
 same seed, the bench's build of ``workload`` passed and the coverage build
-stopped at the same line. Its RTL check ran a proof call at a conflict limit
-of 5,000 from 06:45 and turned to the fallback reading at 07:10. The run was
-stopped at 07:15, before a verdict.
+stopped at the same line. In a scratch copy of the patched bench with a
+``$display`` of the queue's size and its head's handle before line 759, the
+coverage build's ``workload`` run gave BENCH PASS, and the queue was empty
+at every call of that test: the stop reads ``west_expect[0]`` although
+``west_expect.size() > 0``, the first term of the ``&&``, is false. Its RTL
+check ran a proof call at a conflict limit of 5,000 from 06:45 and turned to
+the fallback reading at 07:10. The run was stopped at 07:15, before a
+verdict.
 
 Mutant survivors. At 4 channels five mutants survive in each revision, the
 same five as in the draw of 593aca5: numbered 5, 9, 17, 26 and 92 in
